@@ -145,7 +145,10 @@ effect until the core's state has been released (see `Core reset`_). Condition
 3 covers the time after a core reset or a ring reset until the core has
 fetched a fresh configuration copy (see `Configuration crossing`_). A rebuild
 runs from the edge at which its strobe is accepted to the edge at which its
-last output beat is taken. A strobe at that last edge is an overrun.
+last output beat is taken. A strobe at that last edge is an overrun. When the
+last lines of the mask are inactive, the results can be ready before the
+rebuild's 2,048th input beat. The last output beat is then held until that
+beat has been taken, so a rebuild never ends with input beats still owed.
 
 The rebuild uses the mask and pattern latched at its strobe. Changes to the
 ring registers while it runs do not affect it.

@@ -1,0 +1,20 @@
+/* verilator lint_off LATCH */
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+reg enable_latch;
+
+always @(*) begin
+  if (!CLK) begin
+    enable_latch = ENA | SE;
+  end
+end
+
+assign GCLK = CLK & enable_latch;
+
+endmodule
+/* verilator lint_on LATCH */
