@@ -19,24 +19,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9435, "target_ns": 0.9435},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9435,
+      "target_ns": 0.9435
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "trogon_psw_tb",
-    "files": ["tb/psw_tb_reference.sv", "tb/trogon_psw_tb.sv"],
+    "files": [
+      "tb/psw_tb_reference.sv",
+      "tb/trogon_psw_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +seed=1",
+      "+test=status +seed=1",
+      "+test=cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/psw_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_rebuild_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rebuild_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
