@@ -1,0 +1,25 @@
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
+include tools/tools.mk
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fails equivalence
+
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/5_place.odb
+
+# CI FLOW
+ci-flow: $(RESULTS_DIR)/4_gpl.odb check-floorplan check-floorplan-fails
+
+check-floorplan: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
+	$(call run_layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The check must be seen to fail on a floorplan with one macro turned.
+check-floorplan-fails: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
+	sed -E '0,/(fakeram_256x64 \+ [A-Z]+ \([^)]*\)) FN /s//\1 N /' \
+	  $(RESULTS_DIR)/4_gpl.def > $(RESULTS_DIR)/4_gpl.turned.def
+	! cmp -s $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/4_gpl.turned.def
+	! CHECK_DEF=$(RESULTS_DIR)/4_gpl.turned.def $(call run_layout,scripts/check_floorplan.tcl) \
+	  > $(LOGS)/check_floorplan_turned.log 2>&1
+	grep -q "FAIL macro orientation" $(LOGS)/check_floorplan_turned.log

@@ -1,0 +1,58 @@
+# DESIGN
+set design trogon_psw
+set results $env(RESULTS_DIR)
+set platform $env(PLATFORM_DIR)
+set site asap7sc7p5t
+set macro_master fakeram_256x64
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_aspect 4.0                   ;# width over height
+set core_margin 1.08
+set slot_columns 4
+# Macro m holds bank m % 4 of pattern m / 4, with m taken from its instance name.
+set macro_index_regexp {g_macro\[(\d+)\]}
+set macro_halo_x 2.16                 ;# pin edge, kept free of rows
+set macro_halo_y 1.08
+# Global placement keeps a band beside each pin edge free, so that the hold buffers of the macro pins find
+# room there later.
+set macro_buffer_band 4.32
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set north_prefixes {corr_ inv_}
+set south_prefixes {out_}
+
+# SCAN
+set scan_twins {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set scan_chains_core 7
+set asynchronous_inputs {rst_n ring_rst_n}    ;# taken straight into synchronizers
+set scan_enable_cell BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {0.12 2.7}               ;# width pitch
+# The macros draw 3 mW each through their M4 bars, so the straps over them are denser.
+set strap_macro_m5 {0.216 1.08}
+set strap_m6 {0.288 5.4}
+set strap_m7 {0.544 21.6}
+set strap_m8 {1.6 10.8}
+set strap_m9 {1.6 10.8}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.62
+set dont_use_cells $env(DONT_USE_CELLS)
+set column_margin 1.08
+set macro_power 0.003                 ;# W, for the drop estimate
+set input_activity 0.2
