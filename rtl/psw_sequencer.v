@@ -355,10 +355,8 @@ assign row_release[1] = base_slot ? release_base : release_second;
 wire [6*LANES-1:0] lane_position;
 wire [4*LANES-1:0] lane_line;
 
-reg [3:0]  bank_used;
-reg [11:0] bank_offset;
-
-integer index;
+wire [3:0]  bank_used;
+wire [11:0] bank_offset;
 
 generate
   for (l = 0; l < LANES; l = l + 1) begin : g_position
@@ -367,17 +365,26 @@ generate
   end
 endgenerate
 
-always @(*) begin
-  bank_used = 4'd0;
-  bank_offset = 12'd0;
+// BANK ADDRESSES
+// Lanes that meet in one bank read the same word, so their offsets are simply ORed.
+genvar b;
 
-  for (index = 0; index < LANES; index = index + 1) begin
-    if (lane_valid[index]) begin
-      bank_used[lane_position[6*index+1 +: 2]] = 1'b1;
-      bank_offset[3*lane_position[6*index+1 +: 2] +: 3] = lane_position[6*index+3 +: 3];
+generate
+  for (b = 0; b < 4; b = b + 1) begin : g_bank_select
+    wire [LANES-1:0]     hit;
+    wire [3*LANES+2:0]   merged;
+
+    assign merged[2:0] = 3'd0;
+
+    for (l = 0; l < LANES; l = l + 1) begin : g_hit
+      assign hit[l] = lane_valid[l] & (lane_position[6*l+1 +: 2] == b);
+      assign merged[3*l+3 +: 3] = merged[3*l +: 3] | ({3{hit[l]}} & lane_position[6*l+3 +: 3]);
     end
+
+    assign bank_used[b] = |hit;
+    assign bank_offset[3*b +: 3] = merged[3*LANES +: 3];
   end
-end
+endgenerate
 
 generate
   for (l = 0; l < 4; l = l + 1) begin : g_bank
