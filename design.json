@@ -63,7 +63,8 @@
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=1",
       "+test=status +seed=1",
-      "+test=cases"
+      "+test=cases",
+      "+test=status +seed=2 +test_mode"
     ],
     "timescale": "1ns/1ps"
   },

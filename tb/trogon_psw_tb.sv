@@ -1960,6 +1960,9 @@ module trogon_psw_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // Test mode bypasses both reset synchronizers, so the run also covers the resets taken from the pins.
+    if ($test$plusargs("test_mode"))
+      test_mode = 1'b1;
     data_random ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
     stall_random ^= 64'(seed) * 64'hc2b2_ae3d_27d4_eb4f;
     ring_random ^= 64'(seed) * 64'h1656_67b1_9e37_79f9;
