@@ -1,6 +1,6 @@
 // Precoder switcher slice of the vectoring processor.
 module trogon_psw #(
-  parameter LANES = 4
+  parameter LANES = 5
 ) (
   input  wire         clk,
   input  wire         ring_clk,
