@@ -23,3 +23,18 @@ check-floorplan-fails: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
 	! CHECK_DEF=$(RESULTS_DIR)/4_gpl.turned.def $(call run_layout,scripts/check_floorplan.tcl) \
 	  > $(LOGS)/check_floorplan_turned.log 2>&1
 	grep -q "FAIL macro orientation" $(LOGS)/check_floorplan_turned.log
+
+# LAYOUT PICTURE
+.PHONY: picture
+
+picture: doc/layout.png
+
+doc/layout.png: $(RESULTS_DIR)/5_place.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit \
+	  scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+# TESTS
+.PHONY: test
+
+test:
+	scripts/run_tests.sh
