@@ -243,5 +243,24 @@ it, and at most 28% of cells may be SLVT.
 Sizing
 ------
 
-``LANES`` is 4 by plan and may be 5. It is set from the first synthesis to
-the value whose placed cell count comes nearest 50,000.
+``LANES`` may be 4 or 5. It is set to the value whose placed cell count comes
+nearest 50,000, on the same RTL and flow (run r02):
+
+========  ==========  =======  ============  =======================
+LANES     synthesis   flops    placed cells  core (um)
+========  ==========  =======  ============  =======================
+4         37,460      7,751    44,880        302.40 × 75.60
+5         42,598      8,571    51,927        313.20 × 78.30
+========  ==========  =======  ============  =======================
+
+``LANES`` is therefore 5. At five lanes the worst tone costs
+ceil(121/5) · 5 = 125 cycles, the correction reads stay conflict-free because
+five consecutive positions touch each bank at most once, and the packer takes
+five results a group.
+
+The outline follows from that synthesis. The scan netlist holds 7,037 um² of
+standard cells, 84 um² of taps and 5,618 um² of macros, so a starting
+utilization of 52% needs 24,500 um² of core. At 4:1 that is a core of
+313.20 × 78.30 um (24,524 um², 290 rows, 51.95%) and, with a 1.08 um margin, a
+die of 315.36 × 80.46 um (25,374 um²). Placed, the cells grow to 13,502 um²
+(55% of the core) after timing repair.

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at SS in ``func`` unless
+noted; hold, overflow and DRC count are blank until the flow reaches the
+stage that measures them.
+
+=====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
+run    commit    stage reached          WNS (ps)         TNS (ns)   hold      overflow    DRC    cells     area (um²)
+=====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
+r01    c0ac616†  detailed placement     +46.4            0                                       48,347    12,726
+r02    806b123   detailed placement     +47.9 (L = 4)    0                                       44,880
+r02    806b123   detailed placement     +49.6 (L = 5)    0                                       51,927    13,502
+r03    8681317   mutants, failed
+r04    309cbaf   detailed placement     +49.6            0                                       51,927    13,502
+r05    309cbaf   mutants, 4 survivors
+=====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
+
+† Flow of c0ac616 on an earlier, uncommitted state of the RTL.
+
+Records: r01_first_placement.rst, r02_lane_count.rst, r03_mutant_read.rst,
+r04_placement_five_lanes.rst, r05_mutant_survivors.rst.
