@@ -98,7 +98,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay 943.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The ring and core clocks are unrelated, so ring-to-core paths have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Event toggles, busy and the acknowledge enter the ring domain through two-flop synchronizers,
+# Event requests, busy and the configuration request enter the ring domain through two-flop synchronizers,
 # so their wires need only settle within one ring period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The core and ring clocks are unrelated, so core-to-ring paths have no hold relation.

@@ -57,7 +57,7 @@ First review
      - serious
      - Sticky bits live in the ring domain. The toggle scheme of this fix
        was replaced by SR2 below.
-     - bench ``status``
+     - bench ``status`` (seeds 1 and 2)
    * - DR6
      - A slice that leaves reset in mid-frame takes a data byte as a
        header, and every later frame is out of step downstream.
@@ -76,7 +76,7 @@ First review
        setup and OCV.
      - minor
      - The plan holds every stage to 740 ps.
-     - first placed timing report at SS (runs/)
+     - placed timing at SS, +49.6 ps (runs r01 and r04)
 
 Second review
 -------------
