@@ -264,9 +264,8 @@ while {[llength $sinks] > $scan_enable_fanout} {
   set drivers {}
   set group_index 0
   foreach group [split_groups $sinks $scan_enable_fanout] {
-    set name "scan_enable_${level}_${group_index}"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_${group_index}"]
+    set net [odb::dbNet_create $block "scan_enable_net_${level}_${group_index}"]
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
     $buffer setLocation $x $y

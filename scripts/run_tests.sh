@@ -36,7 +36,7 @@ step cases python3 tests/cases/gen_cases.py --check
 
 # FUNCTION
 # The bench, its mutants and the lock run beside the layout flow.
-signoff run signoff/trogon_psw.toml --only lock,design,bench,mutants -j 6 \
+signoff run signoff/trogon_psw.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci_function > "$logs/function.log" 2>&1 &
 function_job=$!
 

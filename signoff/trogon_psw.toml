@@ -1,9 +1,12 @@
 include = "signoff/trogon_psw.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/trogon_psw/1_synth.v"
-def = "build/trogon_psw/6_final.def"
+def = "build/trogon_psw/$layout.def"
 gds = "build/trogon_psw/6_final.gds"
 
 # MODES
@@ -29,3 +32,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin, synchronized in assertion and release on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1", "u_core_config.u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset pin, synchronized on ring_clk for the ring node and on clk to drop the core's configuration copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.busy_level", "u_core_config.config_request", "u_core_config.event_request", "u_ring_node.config_acknowledge", "u_ring_node.event_acknowledge"]
+reason = "four-phase request and acknowledge levels of the configuration and event handshakes, and the busy level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot"]
+to = ["u_core_config.copy"]
+reason = "the snapshot is held while the acknowledge is high, and the core loads it only after the synchronized acknowledge"
