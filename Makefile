@@ -38,3 +38,5 @@ doc/layout.png: $(RESULTS_DIR)/5_place.def scripts/layout_picture.tcl
 
 test:
 	scripts/run_tests.sh
+
+include tests/own_checks.mk
