@@ -264,3 +264,13 @@ utilization of 52% needs 24,500 um² of core. At 4:1 that is a core of
 313.20 × 78.30 um (24,524 um², 290 rows, 51.95%) and, with a 1.08 um margin, a
 die of 315.36 × 80.46 um (25,374 um²). Placed, the cells grow to 13,502 um²
 (55% of the core) after timing repair.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 309cbaf. At that commit the bench, coverage and
+mutant checks pass, and the placed netlist passes the equivalence, RTL
+comparison, gate simulation, structure and crossing checks of the sign-off
+command. The outline that the 52% starting utilization gives is a core of
+313.20 × 78.30 um and a die of 315.36 × 80.46 um, 25,374 um² of die area.
+Later RTL changes need a reason from a report, a review or a failing test.
