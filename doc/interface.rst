@@ -271,10 +271,16 @@ edge later if the sample is metastable).
   ignored with no flag from edge E + 2 to release.
 * The correction macros keep their contents. The ring registers and sticky
   bits do not change.
-* After ``rst_n`` rises the core leaves reset within 8 ``clk`` cycles.
-  ``corr_ready`` then rises, and a strobe is judged by condition 3 until a
-  fresh configuration copy arrives (within 12 ``ring_clk`` cycles). The
-  neighbours restart their streams with the first beat of a rebuild.
+* Let edge X be the first ``clk`` edge at which ``rst_n`` is sampled high.
+  Strobes at edges X to X + 4 are still under condition 1 (ignored, no flag).
+  The core leaves reset at edge X + 5 (X + 6 if the sample was metastable),
+  ``corr_ready`` and ``inv_ready`` can rise from then on, and a strobe is
+  judged by condition 3 (ignored, mismatch) until a fresh configuration copy
+  arrives, no later than 12 ``ring_clk`` cycles after the core leaves reset.
+  When a fetch was in flight as the reset began, the ring's answer to it can
+  arrive in the first cycles after release. That copy was taken after the
+  reset began, so it is fresh. The neighbours restart their streams with the
+  first beat of a rebuild.
 
 Ring reset
 ~~~~~~~~~~

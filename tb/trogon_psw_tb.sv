@@ -487,7 +487,9 @@ module trogon_psw_tb;
       return STARTS | OVERRUN | MISMATCH | QUIET;
     if (clock_edge >= core_reset_edge + 2 && clock_edge <= core_reset_until)
       return QUIET;
-    if (clock_edge >= core_release_edge && clock_edge <= core_release_edge + 8)
+    if (clock_edge >= core_release_edge && clock_edge <= core_release_edge + 4)
+      return QUIET;
+    if (clock_edge == core_release_edge + 5)
       return QUIET | MISMATCH;
     if (running)
       return OVERRUN;
@@ -1523,6 +1525,7 @@ module trogon_psw_tb;
         fail($sformatf("bench: strobe after the core reset landed at edge %0d, not %0d", strobe_edge, core_release_edge));
       if ((strobe_outcome & STARTS) != 0)
         fail("bench: strobe in the first cycle after a core reset judged able to start");
+
 
       wait_corrections_done();
       wait_configuration_settled();
