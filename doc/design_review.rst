@@ -124,4 +124,5 @@ Second review
      - The ring reset is synchronized into the core and drops its copy.
        Any strobe before a fresh copy arrives is ignored and counted as a
        mismatch (while the ring is in reset the event is not recorded).
-     - bench ``ring_reset`` and ``core_reset``
+     - bench ``ring_reset`` and ``core_reset``; a copy fetched across a
+       core reset is fresh (runs r06)

@@ -14,9 +14,10 @@ r02    806b123   detailed placement     +49.6 (L = 5)    0                      
 r03    8681317   mutants, failed
 r04    309cbaf   detailed placement     +49.6            0                                       51,927    13,502
 r05    309cbaf   mutants, 4 survivors
+r06    309cbaf   bench, core reset
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
 
 Records: r01_first_placement.rst, r02_lane_count.rst, r03_mutant_read.rst,
-r04_placement_five_lanes.rst, r05_mutant_survivors.rst.
+r04_placement_five_lanes.rst, r05_mutant_survivors.rst, r06_core_reset_copy.rst.
