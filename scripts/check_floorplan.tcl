@@ -394,11 +394,21 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
-      if {[[$tech findLayer $layer] getRoutingLevel] > 7} {
-        lappend faults "wire of [$net getName] on $layer"
-      }
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VWIRE]} {
+      dict set layers [[$decoder getLayer] getName] 1
+    }
+  }
+  foreach layer [dict keys $layers] {
+    if {[[$tech findLayer $layer] getRoutingLevel] > 7} {
+      lappend faults "wire of [$net getName] on $layer"
     }
   }
 }
