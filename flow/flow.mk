@@ -13,16 +13,23 @@ corner_libs = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 export SLOW_LIB_FILES = $(call corner_libs,SS)
+export TYPICAL_LIB_FILES = $(call corner_libs,TT)
+export FAST_LIB_FILES = $(call corner_libs,FF)
 export MACRO_LIB_FILES = $(LIB_DIR)/fakeram_256x64.lib
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+PYTHON_EXE ?= python3
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 # Scan cells come in by the swap and clock gates from the RTL alone. DFFHQx4 has no scan twin, and the
 # smallest cells crowd the pins.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # RUNS
-export FLOW_THREADS ?= 4
+# Every layout stage runs on exactly eight threads, so that a run repeats.
+export FLOW_THREADS := 8
 export RESULTS_DIR := build/$(DESIGN)
 LOGS := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
@@ -75,3 +82,52 @@ $(RESULTS_DIR)/4_gpl.odb $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/4_gpl.v &: \
 $(RESULTS_DIR)/5_place.odb $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/5_place.v &: \
     $(call stamp,$(RESULTS_DIR)/4_gpl.odb flow/place.tcl flow/lane_columns.tcl $(SHIFT_SDC) $(LAYOUT_COMMON))
 	$(call run_layout,flow/place.tcl) 2>&1 | tee $(LOGS)/5_place.log
+
+$(RESULTS_DIR)/6_1_scan.odb: $(call stamp,$(RESULTS_DIR)/5_place.odb flow/scan_reorder.tcl flow/lane_columns.tcl $(LAYOUT_COMMON))
+	$(call run_layout,flow/scan_reorder.tcl) 2>&1 | tee $(call log_stage,$@)
+
+$(RESULTS_DIR)/6_2_cts.odb: $(call stamp,$(RESULTS_DIR)/6_1_scan.odb flow/cts.tcl flow/lane_columns.tcl $(LAYOUT_COMMON))
+	$(call run_layout,flow/cts.tcl) 2>&1 | tee $(call log_stage,$@)
+
+$(RESULTS_DIR)/6_3_repair.odb: $(call stamp,$(RESULTS_DIR)/6_2_cts.odb flow/cts_repair.tcl flow/reports.tcl \
+    flow/lane_columns.tcl $(SHIFT_SDC) $(LAYOUT_COMMON))
+	$(call run_layout,flow/cts_repair.tcl) 2>&1 | tee $(call log_stage,$@)
+
+$(RESULTS_DIR)/6_4_grt.odb: $(call stamp,$(RESULTS_DIR)/6_3_repair.odb flow/global_route.tcl flow/reports.tcl \
+    flow/lane_columns.tcl $(SHIFT_SDC) $(LAYOUT_COMMON))
+	$(call run_layout,flow/global_route.tcl) 2>&1 | tee $(call log_stage,$@)
+
+$(RESULTS_DIR)/6_5_route.odb: $(call stamp,$(RESULTS_DIR)/6_4_grt.odb flow/detail_route.tcl flow/reports.tcl \
+    flow/lane_columns.tcl $(SHIFT_SDC) $(LAYOUT_COMMON))
+	$(call run_layout,flow/detail_route.tcl) 2>&1 | tee $(call log_stage,$@)
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: \
+    $(call stamp,$(RESULTS_DIR)/6_5_route.odb flow/finish.tcl flow/reports.tcl flow/lane_columns.tcl $(SHIFT_SDC) \
+    $(LAYOUT_COMMON))
+	$(call run_layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
+
+# GDS
+# The cells keep their own layouts as instances, merged by an open tool.
+$(RESULTS_DIR)/6_final.gds: $(call stamp,$(RESULTS_DIR)/6_final.def scripts/stream_gds.py flow/flow.mk)
+	$(PYTHON_EXE) scripts/stream_gds.py $(RESULTS_DIR)/6_final.def $@ 2>&1 | tee $(LOGS)/6_final_gds.log
+
+# HAND-OFF VIEWS
+# The models are written from constraints without set_driving_cell, which names the slow library.
+VIEWS := $(RESULTS_DIR)/views
+VIEW_CORNERS := SS TT FF
+view_sdc = $(VIEWS)/constraints/$(notdir $(1))
+
+$(VIEWS)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(RESULTS_DIR)/6_final.odb flow/views.tcl \
+    $(LAYOUT_COMMON)) $(call view_sdc,$(FUNC_SDC)) $(call view_sdc,$(SHIFT_SDC))
+	VIEW_CORNER=$* FUNC_SDC=$(call view_sdc,$(FUNC_SDC)) SHIFT_SDC=$(call view_sdc,$(SHIFT_SDC)) \
+	  $(call run_layout,flow/views.tcl) 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEWS)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(RESULTS_DIR)/6_final.v
+	cp $< $@

@@ -1,8 +1,21 @@
 source flow/settings.tcl
 
 # LIBRARIES
-foreach lib [concat $env(SLOW_LIB_FILES) $env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# A stage that names timing_corners before this file reads each corner's libraries under that corner.
+proc corner_library_files {corner} {
+  concat $::env([dict get $::corner_libraries $corner]) $::env(MACRO_LIB_FILES)
+}
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [corner_library_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $env(SLOW_LIB_FILES) $env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -29,13 +42,24 @@ proc read_constraints {sdc} {
   set text [read $stream]
   close $stream
   file delete $capture
-  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR).*$} $text]
+  # The fast libraries give XOR2 and XNOR2 arcs that the slow ones lack (STA-1122). The timer says so when it
+  # first times both corners, which after the tree happens inside the SDC, so that warning is let through.
+  set warnings [lsearch -all -inline -not [regexp -all -inline -line {^\[(?:WARNING|ERROR).*$} $text] *STA-1122*]
   if {$failed || [llength $warnings]} {
     error "constraints $sdc: $message [join $warnings \n]"
   }
 }
 set_mode func
 read_constraints $env(FUNC_SDC)
+
+# A further mode is timed beside func at every corner of the session.
+proc add_mode {mode sdc} {
+  set_mode $mode
+  foreach corner $::timing_corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_library_files $corner]
+  }
+  read_constraints $sdc
+}
 
 # PARASITICS AND LAYERS
 # The platform gives M8 and M9 no resistance, which the drop analysis needs.

@@ -33,6 +33,7 @@ set scan_chains_core 7
 set asynchronous_inputs {rst_n ring_rst_n}    ;# taken straight into synchronizers
 set scan_enable_cell BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+set scan_strips 4                     ;# east and west passes of a chain through its band
 
 # POWER GRID
 set rail_width 0.018
@@ -56,3 +57,32 @@ set dont_use_cells $env(DONT_USE_CELLS)
 set column_margin 1.08
 set macro_power 0.003                 ;# W, for the drop estimate
 set input_activity 0.2
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20                 ;# ps
+# Sink slew is held at the slow corner, which leaves the typical corner well under its 60 ps.
+set clock_sink_slew 50                ;# ps
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+
+# TIMING REPAIR
+set corner_libraries {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES}
+set repair_corners {SS FF}
+# Hold is padded past the 8 ps uncertainty. Routed wires took 7 ps of it, and the block's hold comes out a
+# few ps worse again once it is timed flat inside the top.
+set hold_margin 18                    ;# ps
+set setup_margin 5                    ;# ps
+
+# ROUTING STAGES
+set route_bottom_layer M2
+set route_top_layer M7
+set routing_adjustment 0.15           ;# global routing capacity held back
+set antenna_cell DECAPx1_ASAP7_75t_R  ;# never placed, as the repair bridges alone
+
+# FINISH
+# Rows of each threshold take fillers of their own implant.
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells {TAPCELL* FILLER* DECAP*}
