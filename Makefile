@@ -35,18 +35,18 @@ check-floorplan-fails: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
 	grep -q "FAIL macro orientation" $(LOGS)/check_floorplan_turned.log
 
 # LAYOUT PICTURE
-.PHONY: picture picture-final
+.PHONY: picture picture-placed
 
 picture: doc/layout.png
-picture-final: $(RESULTS_DIR)/6_final.png
+picture-placed: $(RESULTS_DIR)/5_place.png
 
-doc/layout.png: $(RESULTS_DIR)/5_place.def scripts/layout_picture.tcl
+doc/layout.png: $(RESULTS_DIR)/6_final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit \
 	  scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 
-$(RESULTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.def scripts/layout_picture.tcl
+$(RESULTS_DIR)/5_place.png: $(RESULTS_DIR)/5_place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit \
-	  scripts/layout_picture.tcl > $(LOGS)/picture_final.log 2>&1
+	  scripts/layout_picture.tcl > $(LOGS)/picture_placed.log 2>&1
 
 # TESTS
 .PHONY: test
@@ -55,3 +55,13 @@ test:
 	scripts/run_tests.sh
 
 include tests/own_checks.mk
+
+# SIGN-OFF
+# The whole sign-off run and the project's own scripts, from the routed layout and its views.
+.PHONY: signoff
+
+signoff: gds views
+	status=0; \
+	signoff run signoff/trogon_psw.toml -j 8 || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status

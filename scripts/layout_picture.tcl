@@ -5,4 +5,4 @@ foreach lef [concat $env(SC_LEFS) $env(MACRO_LEFS)] {
 read_def $env(PICTURE_DEF)
 
 # Supply straps hide the cells, so the picture leaves them out.
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PICTURE_PNG)
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PICTURE_PNG)
