@@ -41,7 +41,7 @@ signoff run signoff/trogon_psw.toml --only lock,design,bench,coverage,mutants -j
 function_job=$!
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
-step flow make ci-flow FLOW_THREADS=4
+step flow make ci-flow
 step equivalence make equivalence
 step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.def \
     --out build/signoff/ci_early
