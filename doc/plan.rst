@@ -184,6 +184,17 @@ Every crossing is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``, with the reason beside
 each.
 
+Clock trees
+-----------
+
+``clk`` is buffered with LVT BUFx12f, BUFx8, BUFx6f and BUFx4f cells sized for
+M5 wire, and the clock gates stay on the tree. The macros' clock pins hang on
+the register tree, each behind a BUFx12f beside the pin fed from the nearest
+ungated tap, because a separate macro tree clocks the macros well ahead of
+their flip-flops and costs hold buffers. ``ring_clk`` has a small tree of its
+own. Hold is repaired with an 18 ps margin at SS and FF, because routing took
+about 7 ps of hold from the placed estimate (run r07).
+
 Clock gating and scan
 ---------------------
 
@@ -195,7 +206,9 @@ There are eight scan chains: seven on ``clk``, balanced, and one on
 ``ring_clk``, so no chain mixes clocks and none ends on a synchronizer's
 first stage. Flip-flops are swapped to scan cells after the floorplan and
 stitched by location after global placement, and ``scan_en`` has a buffer
-tree of its own. The kit's scan flip-flops give QN, so a chain may invert.
+tree of its own. The chains and the ``scan_en`` tree are stitched again from
+the final placement before the clock trees, because the timing-driven
+placement and the bit-slice columns scatter the first chains (run r07). The kit's scan flip-flops give QN, so a chain may invert.
 
 Floorplan
 ---------

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Slacks are at SS in ``func`` unless
-noted; hold, overflow and DRC count are blank until the flow reaches the
-stage that measures them.
+noted. Hold is the worst over modes and corners. Overflow counts the tracks
+over the router's reserve. Blank cells were not measured at that stage.
 
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 run    commit    stage reached          WNS (ps)         TNS (ns)   hold      overflow    DRC    cells     area (um²)
@@ -15,9 +15,12 @@ r03    8681317   mutants, failed
 r04    309cbaf   detailed placement     +49.6            0                                       51,927    13,502
 r05    309cbaf   mutants, 4 survivors
 r06    309cbaf   bench, core reset
+r07    bf30f56   GDS and views          +36.0            0          +11.5     1,203       0      59,274    14,169
+r08    bf30f56   whole sign-off         +36.0            0          +11.5                 0      59,274
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
 
 Records: r01_first_placement.rst, r02_lane_count.rst, r03_mutant_read.rst,
-r04_placement_five_lanes.rst, r05_mutant_survivors.rst, r06_core_reset_copy.rst.
+r04_placement_five_lanes.rst, r05_mutant_survivors.rst, r06_core_reset_copy.rst, r07_back_end.rst,
+r08_whole_signoff.rst.
