@@ -64,4 +64,21 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/trogon_psw.toml -j 8 || status=1; \
 	$(MAKE) signoff-own || status=1; \
+	$(MAKE) clock-report || status=1; \
 	exit $$status
+
+# CLOCK REPORT
+# Insertion delay and skew of the registers on port paths, at each corner.
+.PHONY: clock-report clock-report-fails
+
+clock-report: $(RESULTS_DIR)/6_final.odb
+	for corner in SS TT FF; do \
+	  CLOCK_CORNER=$$corner $(call run_layout,scripts/clock_report.tcl) > $(LOGS)/clock_report_$$corner.log 2>&1 \
+	    || { tail -3 $(LOGS)/clock_report_$$corner.log; exit 1; }; \
+	  grep -E '^(PASS|FAIL) clock' $(LOGS)/clock_report_$$corner.log; \
+	done
+
+# The report must fail on the placed layout, whose clock nets have no tree yet.
+clock-report-fails: $(RESULTS_DIR)/5_place.odb
+	! CLOCK_CORNER=SS CLOCK_CHECKPOINT=$< $(call run_layout,scripts/clock_report.tcl) > $(LOGS)/clock_report_placed.log 2>&1
+	grep -q '^FAIL clock clk' $(LOGS)/clock_report_placed.log

@@ -45,3 +45,18 @@ other half. The drop was computed with the supplies ideal at the 29 M9 pin
 shapes of each rail, as the sign-off command does with no sources given.
 The macros have only a typical timing view, so paths that touch them are
 estimates with a 10% derate.
+
+Our own clock report (``make clock-report``) on the same layout gives the
+insertion delay over all register clock pins and the skew of the registers
+on port paths about their mean:
+
+=======  ==========================  ==============================
+corner   ``clk`` insertion, skew     ``ring_clk`` insertion, skew
+=======  ==========================  ==============================
+SS       349.6 ps, 24.8 ps           91.1 ps, 2.6 ps
+TT       258.3 ps, 22.6 ps           63.7 ps, 1.7 ps
+FF       207.8 ps, 21.3 ps           48.4 ps, 1.3 ps
+=======  ==========================  ==============================
+
+It counts 585 port registers on ``clk`` and 77 on ``ring_clk``, and fails on
+the placed layout, whose clock nets have no tree (``make clock-report-fails``).
