@@ -20,7 +20,10 @@ failed (excerpt in runs/excerpts/r08_signoff.txt):
             error run: runs/signoff.csv has no row for trogon_psw: run once with --record, and commit it
     SIGNOFF FAIL trogon_psw (not signed off): 28 passed; failed: record; ...
 
-The only failure is the missing record of figures, which the next run writes.
+The only failure was the missing record of figures. A second whole run on
+the same layout with ``--record`` wrote runs/signoff.csv and ended in
+``SIGNOFF PASS trogon_psw: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`` (runs/excerpts/r08_signoff_record.txt).
 
 ======================================  ==============  ============================
 figure                                  limit           measured
