@@ -92,3 +92,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_rebuild_cycles"
 max = 5520
+
+# OUTLINE
+# Frozen with the RTL: core 313.20 x 78.30 um at 52% starting utilization, die 315.36 x 80.46 um.
+# The coefficient store and the apply engine abut on the long edges, so the outline cannot grow.
+
+[[goal]]
+figure = "die_area_um2"
+max = 25374
