@@ -3,7 +3,7 @@
 include flow/flow.mk
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds views ci-flow check-floorplan check-floorplan-fails equivalence
+.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan check-floorplan-fails equivalence
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -12,13 +12,6 @@ cts: $(RESULTS_DIR)/6_3_repair.odb
 route: $(RESULTS_DIR)/6_5_route.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v
-
-# The slow corner's session also writes the abstract and the constraints of each mode.
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_SS.lib
-	test -s $@
-
 # CI FLOW
 ci-flow: $(RESULTS_DIR)/4_gpl.odb check-floorplan check-floorplan-fails
 
@@ -34,19 +27,7 @@ check-floorplan-fails: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
 	  > $(LOGS)/check_floorplan_turned.log 2>&1
 	grep -q "FAIL macro orientation" $(LOGS)/check_floorplan_turned.log
 
-# LAYOUT PICTURE
-.PHONY: picture picture-placed
-
-picture: doc/layout.png
-picture-placed: $(RESULTS_DIR)/5_place.png
-
-doc/layout.png: $(RESULTS_DIR)/6_final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit \
-	  scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
-
-$(RESULTS_DIR)/5_place.png: $(RESULTS_DIR)/5_place.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit \
-	  scripts/layout_picture.tcl > $(LOGS)/picture_placed.log 2>&1
+include scripts/picture.mk
 
 # TESTS
 .PHONY: test
@@ -82,3 +63,10 @@ clock-report: $(RESULTS_DIR)/6_final.odb
 clock-report-fails: $(RESULTS_DIR)/5_place.odb
 	! CLOCK_CORNER=SS CLOCK_CHECKPOINT=$< $(call run_layout,scripts/clock_report.tcl) > $(LOGS)/clock_report_placed.log 2>&1
 	grep -q '^FAIL clock clk' $(LOGS)/clock_report_placed.log
+
+# ANALYSIS
+# Any layout script of the project run with the flow's settings: make layout-script SCRIPT=scripts/NAME.tcl
+.PHONY: layout-script
+layout-script:
+	test -n "$(SCRIPT)"
+	$(call run_layout,$(SCRIPT))

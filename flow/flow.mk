@@ -111,23 +111,4 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &
 $(RESULTS_DIR)/6_final.gds: $(call stamp,$(RESULTS_DIR)/6_final.def scripts/stream_gds.py flow/flow.mk)
 	$(PYTHON_EXE) scripts/stream_gds.py $(RESULTS_DIR)/6_final.def $@ 2>&1 | tee $(LOGS)/6_final_gds.log
 
-# HAND-OFF VIEWS
-# The models are written from constraints without set_driving_cell, which names the slow library.
-VIEWS := $(RESULTS_DIR)/views
-VIEW_CORNERS := SS TT FF
-view_sdc = $(VIEWS)/constraints/$(notdir $(1))
-
-$(VIEWS)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(RESULTS_DIR)/6_final.odb flow/views.tcl \
-    $(LAYOUT_COMMON)) $(call view_sdc,$(FUNC_SDC)) $(call view_sdc,$(SHIFT_SDC))
-	VIEW_CORNER=$* FUNC_SDC=$(call view_sdc,$(FUNC_SDC)) SHIFT_SDC=$(call view_sdc,$(SHIFT_SDC)) \
-	  $(call run_layout,flow/views.tcl) 2>&1 | tee $(LOGS)/views_$*.log
-
-$(VIEWS)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
-	cp $< $@
-
-$(VIEWS)/$(DESIGN).v: $(RESULTS_DIR)/6_final.v
-	cp $< $@
+include flow/views.mk
