@@ -70,3 +70,4 @@ clock-report-fails: $(RESULTS_DIR)/5_place.odb
 layout-script:
 	test -n "$(SCRIPT)"
 	$(call run_layout,$(SCRIPT))
+include tests/handoff.mk
