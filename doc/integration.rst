@@ -3,81 +3,334 @@ Trogon-PSW integration notes
 
 The chip places 64 copies of ``trogon_psw`` between the coefficient store to
 the north and the precoder apply engine to the south. Each copy is one hard
-macro with the same views. These notes give what the top level needs beyond
-doc/interface.rst.
+macro with the same views, and a flat top can take its cells instead. These
+notes give what the top needs beyond doc/interface.rst, which describes the
+ports and the ring registers.
+
+Figures are taken from the run records in runs/ and name their run. The
+layout that is handed off has not been recorded yet, and its figures are
+marked (run pending).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into
+``build/trogon_psw/views``. The steps and tools are listed in tools/.
+
+=====================  ==================================  ======================================
+view                   file                                how it is made
+=====================  ==================================  ======================================
+layout                 ``trogon_psw.gds``                  routed layout merged with the kit's
+                                                           cell layouts by an open tool
+abstract               ``trogon_psw.lef``                  written in the slow corner's session
+timing models          ``trogon_psw_SS.lib``,              one session a corner, with only that
+                       ``trogon_psw_TT.lib``,              corner's libraries loaded
+                       ``trogon_psw_FF.lib``
+netlist                ``trogon_psw.v``                    the final netlist, scan chains stitched
+scan chains            ``trogon_psw_chains.txt``           traced from the final netlist
+parasitics             ``trogon_psw_SS.spef``, ``_TT``,    extracted from the routed layout at
+                       ``_FF``                             each corner
+constraints            ``trogon_psw_func.sdc``,            written from the session, one file a
+                       ``trogon_psw_shift.sdc``            mode
+=====================  ==================================  ======================================
+
+The models are written from constraints without ``set_driving_cell``,
+because that command names a slow-corner cell and would pull the slow
+driver into the typical and fast models. Each SDC view stands alone. The
+views rule refuses one that still sources another file, so the top reads it
+without the sign-off helpers that the block's own constraints use.
 
 Outline and pins
 ----------------
 
-The die is 315.36 × 80.46 um with the long edges north and south (run r04).
-The outline must not grow, because the neighbours abut it.
+The die is 315.36 × 80.46 um and the core 313.20 × 78.30 um, 1.08 um inside
+it on every side (run r04). The long edges face north and south. The
+outline must not grow, because the neighbours abut it.
 
-=========  ==========================================================
-edge       pins
-=========  ==========================================================
-north      ``inv_data`` (bits 32m to 32m + 31 over slot column m, in
-           bit order), ``inv_valid``, ``inv_ready``, ``corr_*`` over the
-           westmost slot column
-south      ``out_data`` (bits 32m to 32m + 31 over slot column m, in bit
-           order), ``out_valid``, ``out_last``, ``out_ready``
-west       ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``cmd_*``,
-           ``ring_*``, ``scan_*``, ``test_mode``
-=========  ==========================================================
+North and south pins are on M5 and west pins on M4. The east edge has no
+pins. Positions are those of the abstract of the r08 layout.
 
-A slot column is a quarter of the core width. Pin order on the north and
-south edges follows the bit order of the abutting neighbour, so the streams
-run straight across the boundary.
+=====  ==========================================================  ======================
+edge   pins, in order                                              span (um)
+=====  ==========================================================  ======================
+north  ``corr_addr``, ``corr_data``, ``corr_ready``,               x 1.452 to 56.460
+       ``corr_valid``, ``inv_ready``, ``inv_valid``
+north  ``inv_data`` bits 0 to 31, west to east                     x 57.180 to 79.020
+north  ``inv_data`` bits 32m to 32m + 31 over slot column          x 80.604 to 313.068
+       m = 1, 2, 3, west to east
+south  ``out_last``, ``out_ready``, ``out_valid``                  x 2.220 to 6.684
+south  ``out_data`` bits 0 to 127, 32 over each slot               x 8.940 to 313.068
+       column, west to east
+west   ``cmd_mask`` (bit 0 at the north end), ``cmd_pattern``,     y 78.732 down to 55.788
+       ``cmd_strobe``
+west   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``            y 54.396 down to 50.364
+west   ``ring_in_data``, ``ring_in_valid``,                        y 49.020 down to 26.076
+       ``ring_out_data``, ``ring_out_valid``
+west   ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``       y 24.732 down to 1.788
+=====  ==========================================================  ======================
+
+A slot column is a quarter of the core width, 78.30 um. The north and south
+buses follow the bit order of the abutting neighbours, so the streams run
+straight across the boundary.
+
+The top may mirror a copy east to west (MY). Its west pins then lie on its
+east edge, and its slot columns and bus bits run east to west, so the
+neighbours' bit order must follow. A copy mirrored north to south (MX) would
+put the inverse stream on the south edge, facing the apply engine.
 
 Supplies
 --------
 
 M8 and M9 carry only power inside the block, and their straps are the
-block's supply pins. The top connects to them from above. The static drop
-limit of 2% a rail is shared between the levels because the drops add at a
-cell: the block's own grid is aimed at 1% (7 mV at TT), leaving the other 1%
-to the chip grid. Each correction macro is taken to draw 3 mW.
+block's supply pins. Each rail has 29 M9 straps, 1.6 um wide at a 10.8 um
+pitch, with VDD and VSS 5.4 um apart. The block leaves M8 and M9 to its own
+grid, so the top's grid must land on these straps.
 
-Clocks and resets
------------------
+The static drop limit is 2% a rail, 14 mV at TT. The drops of the block grid
+and the chip grid add at a cell, so the block aims its own grid at 1%
+(7 mV) and leaves the other 1% to the top, measured at the block's M9 pins.
+
+==========================  ===============  ===============================
+figure                      run              value
+==========================  ===============  ===============================
+block drop, worst rail      r08              7.2 mV (1.03%), 3 mW a macro,
+                                             supplies ideal at the M9 pins
+left to the top             r08              6.8 mV
+block drop, hand-off        (run pending)
+==========================  ===============  ===============================
+
+The r08 figure is 0.2 mV over the block's share, so the top must keep its
+drop to the pins within 6.8 mV until the hand-off figure is known.
+
+Clocks
+------
 
 ``clk`` (943.5 ps) and ``ring_clk`` (10 ns) enter on the west edge and are
-unrelated. The block's tree starts at its clock pins. Its insertion delay at
-each corner is given in the Liberty views, and the top balances its own tree
-to it. Both resets are asynchronous inputs, synchronized inside the block.
-``test_mode`` bypasses the reset synchronizers for scan.
+unrelated. The block's trees start at its clock pins. The Liberty views give
+each tree's insertion delay as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its clock pin.
+
+The top balances its own tree to that delay. It treats each clock pin of the
+block as a sink whose latency is the insertion delay, so the clock reaches
+the pin earlier than the top's own registers by that amount. The block's
+port registers are then clocked together with the neighbours' registers,
+which is what the port budgets assume.
+
+Insertion delay is the mean over all register clock pins, and skew is that
+of the port registers about their mean (``make clock-report``).
+
+=======  ========  ===========================  ===========================
+corner   run       ``clk`` insertion, skew      ``ring_clk`` insertion, skew
+=======  ========  ===========================  ===========================
+SS       r08       349.6 ps, 24.8 ps            91.1 ps, 2.6 ps
+TT       r08       258.3 ps, 22.6 ps            63.7 ps, 1.7 ps
+FF       r08       207.8 ps, 21.3 ps            48.4 ps, 1.3 ps
+=======  ========  ===========================  ===========================
+
+The figures of the hand-off layout are (run pending).
 
 Port budgets
 ------------
 
 Every input is registered at the edge and every output comes from a
-register. The neighbours get the budgets of doc/plan.rst: inverse stream in
-380 ps, correction writes in 470 ps, subset command in 510 ps, rebuilt-row
-stream out 425 ps, handshakes in the other direction 380 ps in and 425 ps
-out, ring ports 4 ns. Minimum delays are 0 against the mean clock arrival.
+register. The budgets below are the delay outside the block, counted from
+the mean clock arrival at the block's registers. Minimum delays are 0
+against the same arrival. Inputs are assumed driven by
+``BUFx2_ASAP7_75t_R`` and every port is loaded with 4 fF.
+
+=====================================  =========  =========  =============
+port group                             direction  outside    left inside
+=====================================  =========  =========  =============
+``inv_valid``, ``inv_data``            in         380 ps     535 ps
+``corr_*``                             in         470 ps     445 ps
+``cmd_*``                              in         510 ps     405 ps
+``out_ready``                          in         380 ps     535 ps
+``inv_ready``, ``corr_ready``,         out        425 ps     490 ps
+``out_*``
+``ring_*``                             in, out    4 ns       5,972 ps
+=====================================  =========  =========  =============
+
+In ``func`` the scan ports are bounded by one core period and have no hold
+relation. In ``shift`` both clocks run at 10 ns and every port has 4 ns in
+and out.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are
+asynchronous inputs and are synchronized inside, in assertion and release,
+in the domain they reset. Only the synchronizers see the pins. The
+constraints bound each reset pin to its synchronizers at one core period
+with no hold relation, so the top routes them as plain asynchronous nets and
+needs no tree for them.
+
+* At power-up both resets must be held low for at least 8 cycles of their
+  own clock, with both clocks running.
+* A core reset keeps the correction macros, the ring registers and the
+  sticky bits. It ends at ``clk`` edge X + 5 after the edge X at which
+  ``rst_n`` is first sampled high (X + 6 if that sample was metastable),
+  and the core then fetches a fresh
+  configuration copy within 12 ``ring_clk`` cycles. Strobes before that copy
+  arrives are ignored with a mismatch.
+* A ring reset returns the ring registers to their reset values, which
+  disable the block, and the core drops its copy. After release a slice
+  takes a frame only after an idle cycle on ``ring_in_valid``.
+
+The neighbours restart their streams with the first beat of a rebuild after
+a core reset.
 
 Register ring
 -------------
 
-``ring_out_*`` of slice k drives ``ring_in_*`` of slice k + 1, each hop one
-``ring_clk`` cycle. The controller addresses slice k with hop count k. A
-slice leaving a ring reset takes a frame only after an idle cycle, so the
-controller must leave at least one idle cycle between frames.
+``ring_out_*`` of slice k drives ``ring_in_*`` of slice k + 1, and each hop
+takes one ``ring_clk`` cycle. The controller addresses slice k with hop
+count k, so the six-bit hop count reaches 64 slices. A response travels on
+through the later slices, so the last slice's outputs carry it 64 cycles
+after the frame entered slice 0.
 
-Scan
-----
+A frame is four bytes in four consecutive cycles, and the cycle before its
+first byte must have ``ring_in_valid`` low. Frames can therefore follow each
+other every five ``ring_clk`` cycles (50 ns) at the closest. A write reaches
+the core's copy within 12 ``ring_clk`` cycles of its byte 3.
 
-Each slice has eight chains (seven on ``clk``, one on ``ring_clk``) on
-``scan_in[7:0]`` and ``scan_out[7:0]``. The chain lists come with the final
-netlist. The kit's scan flip-flops give the inverted output, so a chain may
-invert its data.
+The wire from one slice's ring outputs to the next slice's inputs belongs to
+the top. The next slice's inputs must settle within the 4 ns input budget of
+the ``ring_clk`` edge. Each slice takes its ring inputs to change no earlier
+than its own clock arrives, so the top must keep the ``ring_clk`` skew
+between neighbouring slices within the minimum delay of the hop.
 
-Hand-off views
---------------
+Scan and test mode
+------------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty for SS, TT and FF,
-the final netlist, SPEF for each corner and the SDC of each mode into
-``build/trogon_psw/views``. Each Liberty view is written with only its own
-corner loaded and from an SDC without the driving cell, so the fast view
-keeps the fast clock-to-output. The bit-slice placement procedures in
-``flow/lane_columns.tcl`` take a box and a name prefix, so the top can use
-them to check a slice's column placement in place.
+Each slice has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
+Chains 0 to 6 are on ``clk`` and balanced, and chain 7 is on ``ring_clk``.
+With ``test_mode`` high both reset synchronizers pass their pin straight
+through, so the resets are controlled from the pins. With ``scan_en`` high
+the flip-flops shift. ``scan_en`` has a buffer tree of its own inside.
+
+The chain list gives the order of each chain and where it inverts, because
+the kit's scan flip-flops give the inverted output. A top chain that links
+chain 7 of one slice with a ``clk`` chain of another mixes clocks, so it
+needs a lockup latch at the joint.
+
+Slice placement
+---------------
+
+A flat top must keep the lane, row-buffer and output registers of every copy
+in their bit-slice columns. The hand-off script ``scripts/slice_placement.tcl``
+places them there and checks them. It is plain OpenROAD Tcl and runs as a
+batch session of its own. It carries the column assignment and the block's
+geometry itself and needs no other file of the repository, so it can go
+with the views.
+
+=====================  ==========================  ========================
+setting                default                     meaning
+=====================  ==========================  ========================
+``SLICE_DESIGN``                                   placed database
+                                                   (``.odb``) or DEF
+``SLICE_LEFS``         ``TECH_LEF``, ``SC_LEFS``,  LEF files for a DEF,
+                       ``MACRO_LEFS``              technology first
+``SLICE_PREFIX``       empty                       instance path of the copy
+                                                   (``u_psw_17/``, the slash
+                                                   may be left out), empty at
+                                                   the block
+``SLICE_ORIGIN``       ``0 0``                     lower-left corner of the
+                                                   copy's outline at the top,
+                                                   in um
+``SLICE_ORIENT``       ``R0``                      ``R0``, ``MX``, ``MY`` or
+                                                   ``R180`` (DEF ``N``,
+                                                   ``FS``, ``FN``, ``S``)
+``SLICE_COPIES``       one copy from the three     Tcl list of {prefix x y
+                       settings above              orientation}, one item a
+                                                   copy
+``SLICE_OUTPUT``       none                        placed design to write
+                                                   (``.odb`` or DEF)
+=====================  ==========================  ========================
+
+The origin and orientation are those of the copy as a macro in DEF terms.
+For copy 17 mirrored east to west, with its outline starting at
+x = 1,261.44 um, the top runs::
+
+    SLICE_DESIGN=top_placed.odb SLICE_PREFIX=u_psw_17/ SLICE_ORIGIN="1261.44 0" \
+      SLICE_ORIENT=MY SLICE_OUTPUT=top_columns.odb openroad -exit scripts/slice_placement.tcl
+
+A database is best read by the tool that wrote it, so a DEF is the safer
+input between tools.
+
+Geometry
+~~~~~~~~
+
+The script holds the block's outline (315.36 × 80.46 um), core (1.08 to
+314.28 um by 1.08 to 79.38 um), five lane columns and four slot columns.
+Column c of n covers x from 1.08 + c · 313.20 / n to 1.08 + (c + 1) ·
+313.20 / n in the block's frame, so a lane column is 62.64 um wide and a
+slot column 78.30 um. At the top a copy at origin x0 in R0 or MX adds x0. In
+MY or R180 the range [a, b] becomes [x0 + 315.36 − b, x0 + 315.36 − a], so
+lane column 0 lies at the copy's east end.
+
+The register patterns are those of ``flow/lane_columns.tcl``. Run on the
+block itself (empty prefix, origin 0 0, R0) from the repository, the script
+reads that file and compares the patterns, the outline, the core, every
+column's bounds, the register count and the list of registers outside their
+columns with the flow's own procedures. A difference is a fault, and
+agreement is printed as a line of its own. A copy of the script outside the
+repository says that it did not compare.
+
+Placing and checking
+~~~~~~~~~~~~~~~~~~~~
+
+Without ``SLICE_OUTPUT`` the script only checks. With it, every movable
+register outside its column is moved the least distance that puts it 1.08 um
+inside, the design is legalized, and the pass is repeated with twice the
+margin up to five times. Fixed registers are not moved. The design is
+written only when no fault is left.
+
+A register fails when its cell extends past its column, when it is not
+placed, or when it lies outside its copy's outline. A copy also fails when
+a kind of register or a lane has no registers, because a renamed register
+drops out of the assignment unseen.
+
+The script prints one line a column of each copy, the faults (20 at most),
+and a verdict, and it exits with 1 on FAIL. On the block it prints::
+
+    geometry agrees with flow/lane_columns.tcl: core 1.080 1.080 314.280 79.380 um, 5 lane and 4 slot columns, 4120 registers judged alike
+    block lane column 0 of 5, x 1.080 to 63.720 um: 568 registers (lane 568), 0 placed, 0 outside
+    ...
+    block slot column 3 of 4, x 235.980 to 314.280 um: 320 registers (output 64, row_buffer 256), 0 placed, 0 outside
+    PASS slice placement: 4120 registers of 1 copy inside their columns, 0 placed (6_final.odb)
+
+A register outside its column is listed as in this line of
+``make slice-placement-check-fails``::
+
+    u_psw_1/g_lane[0].u_lane/acc_im[0]$_DFFE_PP_ (lane, column 0 of 5) spans 557.048 to 558.398 um, column 567.000 to 629.640 um
+    FAIL slice placement: 1 of 12360 registers outside their columns (flat_top_moved.def)
+
+Tests
+~~~~~
+
+``make slice-placement-check`` runs the script on the final block and on a
+flat test top built from the block's final DEF. The top holds three copies
+with their instances renamed under ``u_psw_0/`` (R0 at 0 0), ``u_psw_1/``
+(MY at 315.36 0) and ``u_psw_2/`` (MX at 0 80.46), without fill or nets. The
+block and the top must pass as they are. The top with one lane register of
+``u_psw_1/`` moved 70 um west must be placed back by the script, written,
+and pass once more when read again.
+
+``make slice-placement-check-fails`` must fail three times. It fails on the
+moved register with placement off, and on the top with ``u_psw_1/`` declared
+R0, where every column of that copy fails except lane column 2, which a
+mirror maps onto itself. On the block, a copy of the script whose core
+starts one site further east must report that its geometry differs from
+the flow's.
+
+Estimated views
+---------------
+
+* The correction macros (``fakeram_256x64``) have a typical timing view
+  only. Every corner uses it with a 10% derate in place of 5%, so paths that
+  touch the macros are estimates. The macro gives its data about
+  218 ps after the clock at TT, 240 ps with the derate.
+* The kit has no layout of the macro, so the GDS holds an empty cell of that
+  name, placed eight times. The top must merge the memory's own layout into
+  it before its layout checks.
+* The drop analysis of r08 took 3 mW for each macro.
