@@ -2,14 +2,15 @@ source flow/settings.tcl
 set corner $env(VIEW_CORNER)
 set timing_corners [list $corner]
 set clock_tree_built 1
-set checkpoint $env(RESULTS_DIR)/6_final.odb
+set checkpoint $env(VIEW_SOURCE)/6_final.odb
 source flow/load.tcl
 source flow/reports.tcl
 
 # One corner a session, from constraints without driving cells, so that the slow library's driver does not
 # creep into the fast and typical models.
-set views $results/views
-file mkdir $views
+set views $env(VIEWS_DIR)
+set parts $env(VIEW_PARTS)
+file mkdir $views $parts
 
 # PARASITICS
 extract_parasitics -ext_model_file $env(EXTRACTION_RULES)
@@ -21,9 +22,33 @@ report_clocks
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # ABSTRACT AND CONSTRAINTS
+# The abstract is finished by scripts/view_lef.py, which keeps obstructions to M1 to M7 and takes the supply
+# pins from the straps. The netlist has no supply ports, so the loads that the constraints put on VDD and VSS
+# are left out, or the top would read names that match nothing.
+proc write_view_sdc {mode path} {
+  set supplies {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      lappend supplies [$bterm getName]
+    }
+  }
+  write_sdc -mode $mode $path.full
+  set stream [open $path.full]
+  set lines [split [read -nonewline $stream] \n]
+  close $stream
+  set stream [open $path w]
+  foreach line $lines {
+    if {![regexp {\[get_ports \{(\S+)\}\]$} $line -> port] || $port ni $supplies} {
+      puts $stream $line
+    }
+  }
+  close $stream
+  file delete $path.full
+}
+
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  write_sdc -mode func $views/${design}_func.sdc
+  write_abstract_lef -bloat_occupied_layers $parts/$design.lef
+  write_view_sdc func $views/${design}_func.sdc
   add_mode shift $env(SHIFT_SDC)
-  write_sdc -mode shift $views/${design}_shift.sdc
+  write_view_sdc shift $views/${design}_shift.sdc
 }
