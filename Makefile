@@ -18,7 +18,8 @@ ci-flow: $(RESULTS_DIR)/4_gpl.odb check-floorplan check-floorplan-fails
 check-floorplan: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
 	$(call run_layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must be seen to fail on a floorplan with one macro turned.
+# The check must be seen to fail on a floorplan with one macro turned, one pin turned across its tracks and
+# a taller die.
 check-floorplan-fails: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
 	sed -E '0,/(fakeram_256x64 \+ [A-Z]+ \([^)]*\)) FN /s//\1 N /' \
 	  $(RESULTS_DIR)/4_gpl.def > $(RESULTS_DIR)/4_gpl.turned.def
@@ -26,6 +27,18 @@ check-floorplan-fails: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
 	! CHECK_DEF=$(RESULTS_DIR)/4_gpl.turned.def $(call run_layout,scripts/check_floorplan.tcl) \
 	  > $(LOGS)/check_floorplan_turned.log 2>&1
 	grep -q "FAIL macro orientation" $(LOGS)/check_floorplan_turned.log
+	sed -E '0,/LAYER M4 \( -96 -12 \) \( 96 12 \)/s//LAYER M4 ( -12 -96 ) ( 12 96 )/' \
+	  $(RESULTS_DIR)/4_gpl.def > $(RESULTS_DIR)/4_gpl.pin_turned.def
+	! cmp -s $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/4_gpl.pin_turned.def
+	! CHECK_DEF=$(RESULTS_DIR)/4_gpl.pin_turned.def $(call run_layout,scripts/check_floorplan.tcl) \
+	  > $(LOGS)/check_floorplan_pin_turned.log 2>&1
+	grep -q "across the tracks of M4" $(LOGS)/check_floorplan_pin_turned.log
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)/DIEAREA ( 0 0 ) ( \1 81000 )/' \
+	  $(RESULTS_DIR)/4_gpl.def > $(RESULTS_DIR)/4_gpl.taller.def
+	! cmp -s $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/4_gpl.taller.def
+	! CHECK_DEF=$(RESULTS_DIR)/4_gpl.taller.def $(call run_layout,scripts/check_floorplan.tcl) \
+	  > $(LOGS)/check_floorplan_taller.log 2>&1
+	grep -q "FAIL outline" $(LOGS)/check_floorplan_taller.log
 
 include scripts/picture.mk
 

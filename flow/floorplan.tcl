@@ -33,20 +33,13 @@ if {[llength $macros] != 8} {
 }
 
 # CORE OUTLINE
-# Taps are counted at one a tap distance along every row, plus the two ends.
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+  error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
 set tap_master [$db findMaster $tap_cell]
 set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_height [expr {sqrt($core_area / $core_aspect)}]
-  set core_width [expr {$core_aspect * $core_height}]
-  set taps [expr {($core_height / $row_height) * ($core_width / $tap_distance + 2)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
-}
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_aspect * $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
@@ -121,6 +114,12 @@ proc place_edge_pins {names edge layer from to} {
   set offset [expr {double([$tech_layer getOffset]) / $dbu}]
   set die [[ord::get_db_block] getDieArea]
   set step [expr {($to - $from) / [llength $names]}]
+  # A pin runs along its layer's tracks, into the die from the edge.
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    set size [list [expr {8 * $width}] $width]
+  } else {
+    set size [list $width [expr {8 * $width}]]
+  }
   set index 0
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
@@ -130,7 +129,7 @@ proc place_edge_pins {names edge layer from to} {
       south { set location [list $along [expr {double([$die yMin]) / $dbu}]] }
       west { set location [list [expr {double([$die xMin]) / $dbu}] $along] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width [expr {8 * $width}]] \
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary -placed_status
     incr index
   }
@@ -196,7 +195,7 @@ set utilization [expr {($cell_area + $macro_area + $tap_total) / ($core_width * 
 puts [format "utilization with the scan netlist %.2f%% (cells %.1f, taps %.1f, macros %.1f um2)" \
   [expr {100 * $utilization}] $cell_area $tap_total $macro_area]
 if {abs($utilization - $core_utilization) > 0.005} {
-  error "utilization [format %.3f $utilization] is off the target $core_utilization"
+  error "utilization [format %.3f $utilization] has drifted from the target $core_utilization"
 }
 
 write_db $results/2_1_floorplan.odb

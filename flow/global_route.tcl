@@ -13,27 +13,6 @@ set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMa
 set reports $results/reports
 file mkdir $reports
 
-# PIN SHAPES
-# Pins on a layer whose tracks run east-west come from the floorplan as upright bars, which the router
-# flags twice each (wrong way, not a plain rectangle). They are turned to lie along their track.
-set tech [[ord::get_db] getTech]
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      if {[$layer getDirection] ne "HORIZONTAL" || [$box getDX] >= [$box getDY]} {
-        continue
-      }
-      set lx [$box xMin]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set long [$box getDY]
-      set wide [$box getDX]
-      odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $layer $lx [expr {$y - $wide / 2}] [expr {$lx + $long}] [expr {$y + $wide / 2}]
-    }
-  }
-}
-
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $routing_adjustment
 global_route -congestion_report_file $reports/6_4_congestion.rpt -verbose

@@ -6,9 +6,12 @@ set site asap7sc7p5t
 set macro_master fakeram_256x64
 
 # FLOORPLAN
-set core_utilization 0.52
-set core_aspect 4.0                   ;# width over height
+# The outline was frozen with the RTL at 52% starting utilization. The neighbours abut the long edges, so the
+# core is fixed and utilization is a figure that is measured against its target.
+set core_width 313.20                 ;# 5,800 sites
+set core_height 78.30                 ;# 290 rows
 set core_margin 1.08
+set core_utilization 0.52
 set slot_columns 4
 # Macro m holds bank m % 4 of pattern m / 4, with m taken from its instance name.
 set macro_index_regexp {g_macro\[(\d+)\]}

@@ -71,11 +71,24 @@ if {abs($utilization - $core_utilization) > 0.01} {
   lappend faults [format "utilization %.2f%% is more than one point off %.0f%%" [expr {100 * $utilization}] \
     [expr {100 * $core_utilization}]]
 }
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - $core_aspect) > 0.02 * $core_aspect} {
-  lappend faults [format "core aspect %.3f, not %.1f" $aspect $core_aspect]
-}
 verdict utilization $faults
+
+# OUTLINE
+# The core and die are the frozen figures, which the neighbours abut.
+set faults {}
+set core_size [list [um [$core dx]] [um [$core dy]]]
+set die_size [list [um [$die dx]] [um [$die dy]]]
+set frozen_core [list [format %.3f $core_width] [format %.3f $core_height]]
+set frozen_die [list [format %.3f [expr {$core_width + 2 * $core_margin}]] \
+  [format %.3f [expr {$core_height + 2 * $core_margin}]]]
+puts "core [join $core_size { x }] um, die [join $die_size { x }] um"
+if {$core_size ne $frozen_core} {
+  lappend faults "core [join $core_size { x }] um, frozen at [join $frozen_core { x }]"
+}
+if {$die_size ne $frozen_die} {
+  lappend faults "die [join $die_size { x }] um, frozen at [join $frozen_die { x }]"
+}
+verdict outline $faults
 
 # KEEP-OUTS
 # No row and no standard cell lies within the halo around a macro.
@@ -120,6 +133,10 @@ foreach bterm [$block getBTerms] {
   set sides {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
+      set along_x [expr {[$box getDX] > [$box getDY]}]
+      if {$along_x != ([[$box getTechLayer] getDirection] eq "HORIZONTAL")} {
+        lappend faults "$name across the tracks of [[$box getTechLayer] getName]"
+      }
       if {[$box yMax] == [$die yMax]} {
         lappend sides north
       } elseif {[$box yMin] == [$die yMin]} {
