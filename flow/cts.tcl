@@ -1,4 +1,4 @@
-set checkpoint $env(RESULTS_DIR)/6_1_scan.odb
+set checkpoint $env(RESULTS_DIR)/5_place.odb
 source flow/load.tcl
 source flow/lane_columns.tcl
 
@@ -111,6 +111,7 @@ foreach entry $macro_clock_pins {
     [expr {double($nearest_reach) / $dbu}]]
   incr macro_index
 }
+
 global_connect
 
 # LEGALIZATION
@@ -122,9 +123,9 @@ check_placement -verbose
 set reports $results/reports
 file mkdir $reports
 estimate_parasitics -placement
-report_cts -out_file $reports/6_2_cts.txt
+report_cts -out_file $reports/6_1_cts.txt
 report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
 
-write_db $results/6_2_cts.odb
+write_db $results/6_1_cts.odb

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set timing_corners $repair_corners
 set clock_tree_built 1
-set checkpoint $env(RESULTS_DIR)/6_2_cts.odb
+set checkpoint $env(RESULTS_DIR)/6_2_scan.odb
 source flow/load.tcl
 source flow/lane_columns.tcl
 source flow/reports.tcl
@@ -17,6 +17,112 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+
+# TREE NETS AND ARRIVALS
+# Early arrivals are those of FF, where hold is decided. The tree was balanced at SS, and its wires and cells
+# scale apart between the corners.
+proc early_arrival {pin} {
+  get_property $pin arrival_min_rise
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The nets of the ungated clk tree, with their drivers' places and the early arrival at their loads.
+set clock_root [[$block findBTerm clk] getNet]
+set tree_nets {}
+set pending [list $clock_root]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      lappend loads $iterm
+      if {[string match clkbuf* [$inst getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [llength $loads]} {
+    set load [lindex $loads 0]
+    set arrival [early_arrival [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+    lappend tree_nets [list $net {*}[$driver getLocation] $arrival]
+  }
+}
+
+# The nets of the tree within reach of a place, nearest in arrival to the one wanted first.
+proc taps_near {x y wanted reach count} {
+  set taps {}
+  foreach entry $::tree_nets {
+    lassign $entry net net_x net_y arrival
+    if {abs($net_x - $x) + abs($net_y - $y) <= $reach * $::dbu} {
+      lappend taps [list $net [expr {abs($arrival - $wanted)}]]
+    }
+  }
+  lmap tap [lrange [lsort -real -index 1 $taps] 0 [expr {$count - 1}]] { lindex $tap 0 }
+}
+
+# Feeds a pin from each of the taps in turn and keeps the one whose measure comes closest to the goal.
+proc choose_tap {iterm taps measure goal} {
+  set best [list [$iterm getNet] [expr {abs([{*}$measure] - $goal)}]]
+  foreach tap $taps {
+    $iterm connect $tap
+    estimate_parasitics -placement
+    set error [expr {abs([{*}$measure] - $goal)}]
+    if {$error < [lindex $best 1]} {
+      set best [list $tap $error]
+    }
+  }
+  $iterm connect [lindex $best 0]
+  estimate_parasitics -placement
+}
+
+# MACRO CLOCK LEAD
+# The macros' model asks 50 ps of hold at every input, which their launching registers only give with a chain
+# of hold buffers at each pin. Their read and write paths have over 300 ps of setup slack, so each macro is
+# clocked ahead of its launching registers instead, fed from the net of the ungated tree that brings its early
+# arrival closest to the lead.
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_name [$macro getName]
+  set macro_clock [get_pins -of_objects [get_cells $macro_name] -filter "name == clk"]
+  set launching {}
+  foreach pin [get_fanin -to [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] \
+      -startpoints_only] {
+    if {![get_property $pin is_port]} {
+      set inst [get_property $pin instance]
+      set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock"]
+      if {[llength $clock_pin] == 1 && [get_full_name $inst] ne $macro_name} {
+        dict set launching [get_full_name $clock_pin] [early_arrival $clock_pin]
+      }
+    }
+  }
+  if {![dict size $launching]} {
+    error "$macro_name has no launching registers"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $launching]] / [dict size $launching]}]
+  set target [expr {$mean - $macro_clock_lead}]
+
+  set buffer [net_driver [[$macro findITerm clk] getNet]]
+  set input [$buffer findITerm A]
+  set taps [taps_near {*}[$buffer getLocation] [expr {$target + [early_arrival [get_pins "[$buffer getName]/A"]] \
+    - [early_arrival $macro_clock]}] $macro_clock_reach $clock_tap_tries]
+  choose_tap $input $taps [list early_arrival $macro_clock] $target
+  puts [format "%s/clk fed from %s: %.1f ps at FF, %.1f ps ahead of its %d launching registers" \
+    $macro_name [[$input getNet] getName] [early_arrival $macro_clock] [expr {$mean - [early_arrival $macro_clock]}] \
+    [dict size $launching]]
+}
 
 # DESIGN RULES
 repair_design

@@ -83,13 +83,14 @@ $(RESULTS_DIR)/5_place.odb $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/5_place.v &
     $(call stamp,$(RESULTS_DIR)/4_gpl.odb flow/place.tcl flow/lane_columns.tcl $(SHIFT_SDC) $(LAYOUT_COMMON))
 	$(call run_layout,flow/place.tcl) 2>&1 | tee $(LOGS)/5_place.log
 
-$(RESULTS_DIR)/6_1_scan.odb: $(call stamp,$(RESULTS_DIR)/5_place.odb flow/scan_reorder.tcl flow/lane_columns.tcl $(LAYOUT_COMMON))
-	$(call run_layout,flow/scan_reorder.tcl) 2>&1 | tee $(call log_stage,$@)
-
-$(RESULTS_DIR)/6_2_cts.odb: $(call stamp,$(RESULTS_DIR)/6_1_scan.odb flow/cts.tcl flow/lane_columns.tcl $(LAYOUT_COMMON))
+$(RESULTS_DIR)/6_1_cts.odb: $(call stamp,$(RESULTS_DIR)/5_place.odb flow/cts.tcl flow/lane_columns.tcl $(LAYOUT_COMMON))
 	$(call run_layout,flow/cts.tcl) 2>&1 | tee $(call log_stage,$@)
 
-$(RESULTS_DIR)/6_3_repair.odb: $(call stamp,$(RESULTS_DIR)/6_2_cts.odb flow/cts_repair.tcl flow/reports.tcl \
+$(RESULTS_DIR)/6_2_scan.odb: $(call stamp,$(RESULTS_DIR)/6_1_cts.odb flow/scan_reorder.tcl flow/lane_columns.tcl \
+    $(LAYOUT_COMMON))
+	$(call run_layout,flow/scan_reorder.tcl) 2>&1 | tee $(call log_stage,$@)
+
+$(RESULTS_DIR)/6_3_repair.odb: $(call stamp,$(RESULTS_DIR)/6_2_scan.odb flow/cts_repair.tcl flow/reports.tcl \
     flow/lane_columns.tcl $(SHIFT_SDC) $(LAYOUT_COMMON))
 	$(call run_layout,flow/cts_repair.tcl) 2>&1 | tee $(call log_stage,$@)
 

@@ -1,4 +1,7 @@
-set checkpoint $env(RESULTS_DIR)/5_place.odb
+source flow/settings.tcl
+set timing_corners $repair_corners
+set clock_tree_built 1
+set checkpoint $env(RESULTS_DIR)/6_1_cts.odb
 source flow/load.tcl
 source flow/lane_columns.tcl
 
@@ -9,7 +12,10 @@ set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMa
 
 # The chains and the scan enable tree were laid out by the first placement, which the timing-driven one
 # and the bit-slice columns then undid. Their wires came to a third of the wire length and jammed the global
-# route, so both are built again here from where the flip-flops now stand.
+# route, so both are built again here from where the flip-flops now stand. This is done behind the clock
+# tree: a link between two leaves of the tree loses the hold that the derates take on their separate
+# branches, and whatever the capturing leaf is clocked later at FF. A chain therefore takes the registers of
+# one leaf after another, and goes from late leaves to early ones.
 
 # TRACING
 proc driver_of {net} {
@@ -137,27 +143,59 @@ foreach inst $flops {
     error "scan flip-flop [$inst getName] is clocked from '[dict get $domain $inst]'"
   }
   lassign [$inst getLocation] x y
-  dict lappend units [dict get $domain $inst] [list $x $y $members]
+  dict lappend units [dict get $domain $inst] [list $x $y $members [[$inst findITerm CLK] getNet]]
 }
+
+# LEAVES OF THE TREE
+# Each leaf net is placed at the mean of its registers, along the length, and grouped by the mean early
+# clock arrival of its registers at FF.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+set leaf_sum {}
+set leaf_count {}
+set leaf_arrival {}
+foreach inst $flops {
+  set net [[$inst findITerm CLK] getNet]
+  dict incr leaf_count $net
+  dict incr leaf_sum $net [lindex [$inst getLocation] 0]
+  set pin [get_pins "[$inst getName]/CLK"]
+  dict set leaf_arrival $net [expr {([dict exists $leaf_arrival $net] ? [dict get $leaf_arrival $net] : 0) +
+    [get_property $pin arrival_min_rise]}]
+}
+dict for {domain_name domain_units} $units {
+  dict set units $domain_name [lmap unit $domain_units {
+    set net [lindex $unit 3]
+    set count [dict get $leaf_count $net]
+    list {*}[lrange $unit 0 2] [expr {[dict get $leaf_sum $net] / $count}] \
+      [expr {int(floor([dict get $leaf_arrival $net] / $count / $scan_arrival_group))}]
+  }]
+}
+puts "leaves of the clock trees: [dict size $leaf_count]"
 
 # CHAIN ORDER
 # The units of a clock are cut into bands by height with equal counts, one band a chain. Each band is
-# walked in an even number of strips, east and west in turn, so that a chain starts and ends at the west
-# edge beside the scan pins and each step is short.
+# walked in strips by height. Within a strip the arrival groups are taken from the latest, each along the
+# length and each the other way from the one before, its leaves one after another and the registers of a leaf
+# in order along the length. A chain starts at the west edge beside the scan pins.
 proc band_order {band passes} {
   set ys [lsort -real [lmap unit $band { lindex $unit 1 }]]
   set order {}
+  set turn 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set low [lindex $ys [expr {$pass * [llength $ys] / $passes}]]
     set high [expr {$pass == $passes - 1 ? "inf" : [lindex $ys [expr {($pass + 1) * [llength $ys] / $passes}]]}]
-    set strip {}
+    set groups {}
     foreach unit $band {
       set y [lindex $unit 1]
       if {$y >= $low && ($high eq "inf" || $y < $high)} {
-        lappend strip $unit
+        dict lappend groups [lindex $unit 4] $unit
       }
     }
-    lappend order {*}[lsort -real [expr {$pass % 2 ? "-decreasing" : "-increasing"}] -index 0 $strip]
+    foreach key [lsort -integer -decreasing [dict keys $groups]] {
+      set direction [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
+      lappend order {*}[lsort -real $direction -index 3 [lsort -real $direction -index 0 [dict get $groups $key]]]
+      incr turn
+    }
   }
   return $order
 }
@@ -339,4 +377,4 @@ repair_design
 report_worst_slack -max
 report_tns
 
-write_db $results/6_1_scan.odb
+write_db $results/6_2_scan.odb

@@ -37,6 +37,9 @@ set asynchronous_inputs {rst_n ring_rst_n}    ;# taken straight into synchronize
 set scan_enable_cell BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_strips 4                     ;# east and west passes of a chain through its band
+# Within a strip the chain takes the leaves of the tree from the latest clock at FF to the earliest, in
+# groups this wide, so that a link from one group to the next launches later than it captures.
+set scan_arrival_group 8              ;# ps
 
 # POWER GRID
 set rail_width 0.018
@@ -69,6 +72,10 @@ set clock_max_skew 20                 ;# ps
 # Sink slew is held at the slow corner, which leaves the typical corner well under its 60 ps.
 set clock_sink_slew 50                ;# ps
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
+# The macros are clocked this far ahead of their launching registers at FF, from nets of the tree this close.
+set macro_clock_lead 40               ;# ps
+set macro_clock_reach 120             ;# um
+set clock_tap_tries 12                ;# nets timed for each macro
 
 # TIMING REPAIR
 set corner_libraries {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES}
