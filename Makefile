@@ -3,13 +3,14 @@
 include flow/flow.mk
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan check-floorplan-fails equivalence
+.PHONY: synth floorplan place cts route eco final gds ci-flow check-floorplan check-floorplan-fails equivalence
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/5_place.odb
 cts: $(RESULTS_DIR)/6_3_repair.odb
 route: $(RESULTS_DIR)/6_5_route.odb
+eco: $(RESULTS_DIR)/6_6_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 # CI FLOW

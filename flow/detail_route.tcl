@@ -36,6 +36,3 @@ if {[llength $missed]} {
 
 write_db $results/6_5_route.odb
 
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $env(EXTRACTION_RULES) -for_timing
-report_scenes 6_5_route

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set timing_corners $repair_corners
 set clock_tree_built 1
-set checkpoint $env(RESULTS_DIR)/6_5_route.odb
+set checkpoint $env(RESULTS_DIR)/6_6_eco.odb
 source flow/load.tcl
 source flow/lane_columns.tcl
 source flow/reports.tcl
@@ -39,7 +39,7 @@ write_def $results/6_final.def
 write_verilog -remove_cells $physical_cells $results/6_final.v
 
 # REPORTS
-extract_parasitics -ext_model_file $env(EXTRACTION_RULES) -for_timing
+read_extraction 6_final
 report_scenes 6_final
 report_flavours 6_final
 report_design_area

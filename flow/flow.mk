@@ -102,8 +102,12 @@ $(RESULTS_DIR)/6_5_route.odb: $(call stamp,$(RESULTS_DIR)/6_4_grt.odb flow/detai
     flow/lane_columns.tcl $(SHIFT_SDC) $(LAYOUT_COMMON))
 	$(call run_layout,flow/detail_route.tcl) 2>&1 | tee $(call log_stage,$@)
 
+$(RESULTS_DIR)/6_6_eco.odb: $(call stamp,$(RESULTS_DIR)/6_5_route.odb flow/eco.tcl flow/reports.tcl \
+    flow/lane_columns.tcl $(SHIFT_SDC) $(LAYOUT_COMMON))
+	$(call run_layout,flow/eco.tcl) 2>&1 | tee $(call log_stage,$@)
+
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: \
-    $(call stamp,$(RESULTS_DIR)/6_5_route.odb flow/finish.tcl flow/reports.tcl flow/lane_columns.tcl $(SHIFT_SDC) \
+    $(call stamp,$(RESULTS_DIR)/6_6_eco.odb flow/finish.tcl flow/reports.tcl flow/lane_columns.tcl $(SHIFT_SDC) \
     $(LAYOUT_COMMON))
 	$(call run_layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
 

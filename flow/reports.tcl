@@ -50,3 +50,12 @@ proc report_clocks {} {
     report_clock_skew -scenes $corner -hold
   }
 }
+
+# EXTRACTED WIRES
+# The routed wires are extracted once, and the file serves every scene of the session, shift mode included.
+proc read_extraction {name} {
+  set spef $::results/$name.spef
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $spef
+  read_spef $spef
+}

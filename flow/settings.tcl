@@ -80,15 +80,15 @@ set clock_tap_tries 12                ;# nets timed for each macro
 # TIMING REPAIR
 set corner_libraries {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES}
 set repair_corners {SS FF}
-# Hold is padded past the 8 ps uncertainty. Routed wires took 7 ps of it, and the block's hold comes out a
-# few ps worse again once it is timed flat inside the top.
-set hold_margin 18                    ;# ps
+# Hold is padded past the 8 ps uncertainty by what the block loses when it is timed flat inside the top. The
+# last repair runs on extracted wires after routing, so no margin is kept for the routes.
+set hold_margin 6                     ;# ps
 set setup_margin 5                    ;# ps
 
 # ROUTING STAGES
 set route_bottom_layer M2
 set route_top_layer M7
-set routing_adjustment 0.15           ;# global routing capacity held back
+set routing_adjustment 0.15           ;# share of each layer's tracks held back for detailed routing
 set antenna_cell DECAPx1_ASAP7_75t_R  ;# never placed, as the repair bridges alone
 
 # FINISH

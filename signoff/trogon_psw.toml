@@ -2,12 +2,13 @@ include = "signoff/trogon_psw.limits.toml"
 design = "design.json"
 
 [vars]
+results = "build/trogon_psw"
 layout = "6_final"
 
 [files]
-synth = "build/trogon_psw/1_synth.v"
-def = "build/trogon_psw/$layout.def"
-gds = "build/trogon_psw/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/$layout.def"
+gds = "$results/6_final.gds"
 
 # MODES
 
