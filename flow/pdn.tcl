@@ -28,10 +28,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # The macros bring their supplies out as M4 bars across their width: M5 straps pick them up.
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-lassign $strap_macro_m5 width pitch
-add_pdn_stripe -grid macros -layer M5 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+# Each macro draws about 9 mA, which the core grid's M7 straps, one of each net across a macro, would carry
+# alone, so M7 is denser over the macros too. M6 is left as it is, because it is the only horizontal layer
+# that signals have over a macro.
+foreach layer {M5 M7} {
+  lassign [set strap_macro_[string tolower $layer]] width pitch
+  add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

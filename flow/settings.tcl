@@ -44,9 +44,11 @@ set scan_arrival_group 8              ;# ps
 # POWER GRID
 set rail_width 0.018
 set strap_m5 {0.12 2.7}               ;# width pitch
-# The macros draw 3 mW each through their M4 bars, so the straps over them are denser.
+# The macros draw 6 mW each on the workload through their M4 bars, so the straps over them are denser.
 set strap_macro_m5 {0.216 1.08}
-set strap_m6 {0.288 5.4}
+set strap_macro_m7 {0.544 5.4}
+# M6 is the busiest signal layer and the only horizontal one over the macros, so its straps are narrow.
+set strap_m6 {0.16 5.4}
 set strap_m7 {0.544 21.6}
 set strap_m8 {1.6 10.8}
 set strap_m9 {1.6 10.8}
