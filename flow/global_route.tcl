@@ -24,8 +24,9 @@ report_worst_slack -min
 # REPAIR ON THE ROUTES
 global_route -start_incremental
 repair_design
-# Setup and hold are repaired together, since a setup repair alone is taken back where it costs hold.
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+# Hold is left to the repair on extracted wires after routing, because the routes' estimate of the clock
+# branches reads hold worse than extraction does.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 legalize_in_columns $core_box $column_margin
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion_repaired.rpt
