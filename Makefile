@@ -41,6 +41,15 @@ check-floorplan-fails: $(RESULTS_DIR)/4_gpl.def $(RESULTS_DIR)/2_floorplan.def
 	  > $(LOGS)/check_floorplan_taller.log 2>&1
 	grep -q "FAIL outline" $(LOGS)/check_floorplan_taller.log
 
+# ROUTING DEMAND
+# Track use of the detailed routes against the global plan on each gcell edge, which the routing reserve
+# is derived from.
+.PHONY: route-demand
+route-demand: $(RESULTS_DIR)/6_5_route.odb
+	$(call run_layout,scripts/write_guides.tcl) > $(LOGS)/route_demand_files.log 2>&1
+	python3 scripts/route_demand.py $(RESULTS_DIR)/6_5_route.guide $(RESULTS_DIR)/6_5_route.def \
+	  | tee $(LOGS)/route_demand.log
+
 include scripts/picture.mk
 
 # TESTS
