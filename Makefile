@@ -62,11 +62,13 @@ include tests/own_checks.mk
 
 # SIGN-OFF
 # The whole sign-off run and the project's own scripts, from the routed layout and its views.
+# SIGNOFF_ARGS passes options to the run, such as --record after a change that moves the recorded figures.
 .PHONY: signoff
+SIGNOFF_ARGS ?=
 
 signoff: gds views
 	status=0; \
-	signoff run signoff/trogon_psw.toml -j 8 || status=1; \
+	signoff run signoff/trogon_psw.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) clock-report || status=1; \
 	exit $$status
