@@ -119,6 +119,7 @@ slice-placement-top:
 
 # CHECKS
 # The block and the top are only checked. The moved top is placed by the script, written and checked again.
+# Legalizing the moved register can shift a neighbour of it as well, so more than one may be placed.
 slice-placement-check: slice-placement-top
 	@test -f $(SLICE_BLOCK).odb || { echo "FAIL slice placement: no layout $(SLICE_BLOCK).odb"; exit 1; }
 	@echo "block $(SLICE_BLOCK).odb"
@@ -129,7 +130,7 @@ slice-placement-check: slice-placement-top
 	@echo "flat top with one register moved, placed"
 	@$(call slice_placement,SLICE_DESIGN=$(SLICES)/flat_top_moved.def SLICE_COPIES='$(SLICE_TOP_COPIES)' \
 	  SLICE_OUTPUT=$(SLICES)/flat_top_placed.def,$(SLICES)/top_placed.log)
-	@grep -q '^u_psw_1/ lane column 0 of 5.* 1 placed, 0 outside' $(SLICES)/top_placed.log
+	@grep -qE '^u_psw_1/ lane column 0 of 5.* [1-9][0-9]* placed, 0 outside' $(SLICES)/top_placed.log
 	@echo "placed top, checked again"
 	@$(call slice_placement,SLICE_DESIGN=$(SLICES)/flat_top_placed.def SLICE_COPIES='$(SLICE_TOP_COPIES)',\
 	  $(SLICES)/top_placed_again.log)
