@@ -147,17 +147,20 @@ foreach inst $flops {
 }
 
 # LEAVES OF THE TREE
-# Each leaf net is placed at the mean of its registers, along the length, and grouped by the mean early
-# clock arrival of its registers at FF.
+# Each leaf net is placed at the mean of its registers, and grouped by their mean early clock arrival at FF.
+# A unit takes the height of its leaf, so that bands and strips cut between leaves and a leaf's registers
+# stay together in one chain.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set leaf_sum {}
+set leaf_height {}
 set leaf_count {}
 set leaf_arrival {}
 foreach inst $flops {
   set net [[$inst findITerm CLK] getNet]
   dict incr leaf_count $net
   dict incr leaf_sum $net [lindex [$inst getLocation] 0]
+  dict incr leaf_height $net [lindex [$inst getLocation] 1]
   set pin [get_pins "[$inst getName]/CLK"]
   dict set leaf_arrival $net [expr {([dict exists $leaf_arrival $net] ? [dict get $leaf_arrival $net] : 0) +
     [get_property $pin arrival_min_rise]}]
@@ -166,17 +169,18 @@ dict for {domain_name domain_units} $units {
   dict set units $domain_name [lmap unit $domain_units {
     set net [lindex $unit 3]
     set count [dict get $leaf_count $net]
-    list {*}[lrange $unit 0 2] [expr {[dict get $leaf_sum $net] / $count}] \
+    list [lindex $unit 0] [expr {[dict get $leaf_height $net] / $count}] [lindex $unit 2] \
+      [expr {[dict get $leaf_sum $net] / $count}] \
       [expr {int(floor([dict get $leaf_arrival $net] / $count / $scan_arrival_group))}]
   }]
 }
 puts "leaves of the clock trees: [dict size $leaf_count]"
 
 # CHAIN ORDER
-# The units of a clock are cut into bands by height with equal counts, one band a chain. Each band is
-# walked in strips by height. Within a strip the arrival groups are taken from the latest, each along the
-# length and each the other way from the one before, its leaves one after another and the registers of a leaf
-# in order along the length. A chain starts at the west edge beside the scan pins.
+# The units of a clock are cut into bands by the height of their leaves with equal counts, one band a chain.
+# Each band is walked in strips by that height. Within a strip the arrival groups are taken from the latest,
+# each along the length and each the other way from the one before, its leaves one after another and the
+# registers of a leaf in order along the length. A chain starts at the west edge beside the scan pins.
 proc band_order {band passes} {
   set ys [lsort -real [lmap unit $band { lindex $unit 1 }]]
   set order {}
