@@ -189,11 +189,36 @@ Clock trees
 
 ``clk`` is buffered with LVT BUFx12f, BUFx8, BUFx6f and BUFx4f cells sized for
 M5 wire, and the clock gates stay on the tree. The macros' clock pins hang on
-the register tree, each behind a BUFx12f beside the pin fed from the nearest
-ungated tap, because a separate macro tree clocks the macros well ahead of
-their flip-flops and costs hold buffers. ``ring_clk`` has a small tree of its
-own. Hold is repaired with an 18 ps margin at SS and FF, because routing took
-about 7 ps of hold from the placed estimate (run r07).
+the register tree, each behind a BUFx12f beside the pin, because a separate
+macro tree clocks the macros well ahead of their flip-flops and costs hold
+buffers. ``ring_clk`` has a small tree of its own.
+
+Each macro is clocked ahead of the registers that launch into it. The
+macro's model asks 50 ps of hold at every input at every corner. At FF a
+register that drives a macro pin gives about 40 ps of clock to output, and
+the check adds the 8 ps uncertainty, the 6 ps hold margin and the 5% derate
+on both unshared branches of the tree (about 10 ps after the reconvergence
+credit, at 160 to 200 ps of insertion). The macro's clock must therefore
+arrive about 50 + 8 + 6 + 10 − 40 ≈ 34 ps before the launching registers'
+clock, and the flow aims at 40 ps against their mean. The buffer of each
+macro is fed from the net of the ungated tree within 120 um that brings its
+early arrival at FF closest to that lead. The lead costs the paths into
+the macros 40 ps of setup, which they have: in run r09 (layout x12) their
+worst setup slack at SS is +351 ps and their worst hold slack at FF +27 ps,
+both estimates because the macro has a typical timing view only.
+
+Hold margin
+-----------
+
+Hold is repaired at SS and FF with a margin of 6 ps past the 8 ps
+uncertainty, once on the placement after the tree and last on extracted
+wires in the post-route ECO stage. The margin is what the block's hold loses
+when it is timed flat inside a top, against the block alone, which the
+sign-off command's notes on closing give as 4 to 6 ps for an ASAP7 block
+(asap7, at 20,000 cells and more). We have no top to measure it on. No margin
+is kept for routing, because the last repair sees the routed wires. The
+global-route estimate is not used for hold, since it read the worst hold 15
+ps worse than extraction did on the same layout (run r09).
 
 Clock gating and scan
 ---------------------
@@ -205,19 +230,26 @@ buffer slots, the correction write registers and the configuration copy.
 There are eight scan chains: seven on ``clk``, balanced, and one on
 ``ring_clk``, so no chain mixes clocks and none ends on a synchronizer's
 first stage. Flip-flops are swapped to scan cells after the floorplan and
-stitched by location after global placement, and ``scan_en`` has a buffer
-tree of its own. The chains and the ``scan_en`` tree are stitched again from
-the final placement before the clock trees, because the timing-driven
-placement and the bit-slice columns scatter the first chains (run r07). The kit's scan flip-flops give QN, so a chain may invert.
+stitched by location after global placement. After the clock tree the
+chains and the ``scan_en`` tree are stitched again from the final placement.
+Each chain walks a band of the core in four strips, and bands and strips
+are cut by the height of the clock tree's leaves, so that the registers of
+a leaf stay in one chain and one strip. In a strip the chain takes the
+leaves in groups of 8 ps of early clock arrival at FF, latest first, each
+group along the length and the registers of one leaf one after another. A
+link inside a leaf then needs no hold buffer, and a link from one group to
+the next launches later than it captures. The kit's
+scan flip-flops give QN, so a chain may invert.
 
 Floorplan
 ---------
 
-The outline is 4:1 with the long edges north and south, sized from the
-first synthesis at a starting utilization of 52%. Utilization is standard
-cells, taps and macros over the core area, measured on the floorplan with
-the scan netlist before any repair. Between the coefficient store on the
-north and the apply engine on the south the outline cannot grow.
+The outline is fixed at the core of the RTL freeze, 313.20 × 78.30 um
+(5,800 sites, 290 rows), in a die of 315.36 × 80.46 um, with the long edges
+north and south, where the neighbours abut. Utilization is standard cells,
+taps and macros over the core area, measured on the floorplan with the scan
+netlist before any repair. It started at 52% and the floorplan stops when it
+drifts by more than half a point.
 
 * North band. The eight macros (16.72 × 42 um each) form a row flush with
   the north core edge, as four back-to-back pairs. Pair b holds bank b of
@@ -241,11 +273,27 @@ north and the apply engine on the south the outline cannot grow.
 Routing and power
 -----------------
 
-Signals use M1 to M7. M8 and M9 carry only power, and their straps are the
-block's supply pins. The static drop limit is 2% a rail, 14 mV at TT
-(0.7 V), with 3 mW for each macro. The block and the chip grid share that
-limit, because their drops add at a cell, so we aim the block's own grid at
-half of it (7 mV) and leave the other half to the top.
+Signals use M2 to M7. M8 and M9 carry only power, and their straps are the
+block's supply pins.
+
+Global routing holds back 15% of each layer's tracks for what detailed
+routing needs beyond its plan (pin access, via landings, detours). We took
+the reserve from the routes themselves (``make route-demand``, run r13). On
+the gcell edges that the plan filled to 85% of their tracks or more, the
+detailed routes crossed at most 2 tracks more than planned on M2 (13.5% of
+14.8) and 1 more on M4 and M6 (8.4% and 11.2%). The reserve must cover that
+excess, and 15% is the nearest 5% step above it. The global route is meant
+to keep every edge within it.
+
+The static drop limit is 2% a rail, 14 mV at TT (0.7 V). The block and the
+chip grid share that limit, because their drops add at a cell, so we aim
+the block's own grid at half of it (7 mV) and leave the other half to the
+top. The specification assumes 3 mW for each macro. The sign-off drop
+analysis takes the power of its own report on the workload, which gives
+each macro 6.0 mW, and the grid is sized for that. The macros bring their
+supplies out as M4 bars, picked up by M5 straps at a 1.08 um pitch and M7
+straps at 5.4 um over each macro. M6 is the busiest signal layer and the
+only horizontal one over the macros, so its straps are 0.16 um wide.
 
 Thresholds
 ----------
