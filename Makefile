@@ -59,9 +59,11 @@ test:
 	scripts/run_tests.sh
 
 include tests/own_checks.mk
+include tests/mutant_proofs.mk
 
 # SIGN-OFF
-# The whole sign-off run and the project's own scripts, from the routed layout and its views.
+# The whole sign-off run and the project's own scripts, from the routed layout and its views, with the proofs
+# of the mutation check's survivors.
 # SIGNOFF_ARGS passes options to the run, such as --record after a change that moves the recorded figures.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -71,6 +73,7 @@ signoff: gds views
 	signoff run signoff/trogon_psw.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) mutant-proofs mutant-proof-fails || status=1; \
 	exit $$status
 
 # CLOCK REPORT
