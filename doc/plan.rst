@@ -288,9 +288,11 @@ to keep every edge within it.
 The static drop limit is 2% a rail, 14 mV at TT (0.7 V). The block and the
 chip grid share that limit, because their drops add at a cell, so we aim
 the block's own grid at half of it (7 mV) and leave the other half to the
-top. The specification assumes 3 mW for each macro. The sign-off drop
-analysis takes the power of its own report on the workload, which gives
-each macro 6.0 mW, and the grid is sized for that. The macros bring their
+top. The specification assumes 3 mW for each macro. The sign-off power
+report on the workload gives each macro 6.0 mW, the 3.0 mW that the macro's
+Liberty gives on that activity plus the 3 mW that the limits state for it,
+and the drop analysis uses that figure. The grid is sized for twice the
+specification's macro power, which leaves the block's drop on the safe side. The macros bring their
 supplies out as M4 bars, picked up by M5 straps at a 1.08 um pitch and M7
 straps at 5.4 um over each macro. M6 is the busiest signal layer and the
 only horizontal one over the macros, so its straps are 0.16 um wide.
