@@ -1,15 +1,15 @@
 name,figure,value
 trogon_psw,bench_rebuild_cycles,4286
-trogon_psw,cell_area_um2,8466.45
+trogon_psw,cell_area_um2,7816.34
 trogon_psw,core_area_um2,24523.6
 trogon_psw,die_area_um2,25373.9
 trogon_psw,excepted_endpoints,216
 trogon_psw,exceptions,20
-trogon_psw,hold_slack_ns,0.011523
+trogon_psw,hold_slack_ns,0.009938
 trogon_psw,max_delays_ns,10.9435
 trogon_psw,period_ns,0.9435
-trogon_psw,power_mw,72.5849
-trogon_psw,setup_slack_ns,0.035963
+trogon_psw,power_mw,71.4869
+trogon_psw,setup_slack_ns,0.036108
 trogon_psw,synth_cells,42590
 trogon_psw,timed_endpoints,35827
-trogon_psw,wire_length_um,654832
+trogon_psw,wire_length_um,636739
