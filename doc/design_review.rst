@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and again later on the same terms. Each row is a
 fault that a reviewer showed with a concrete case, the fix now in the plan,
 and the bench run or flow run that covers it. Bench runs are named as in
-tb/runs.txt and flow runs as in runs/.
+tb/runs.txt and flow runs as in runs/. In the release sign-off run (r13)
+every bench run passes on the RTL, on the synthesized netlist and on the
+final routed netlist.
 
 First review
 ------------
@@ -76,7 +78,8 @@ First review
        setup and OCV.
      - minor
      - The plan holds every stage to 740 ps.
-     - placed timing at SS, +49.6 ps (runs r01 and r04)
+     - placed timing at SS, +49.6 ps (runs r01 and r04); routed, setup at
+       SS with 5% OCV, +36.1 ps (run r13)
 
 Second review
 -------------

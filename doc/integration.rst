@@ -8,8 +8,8 @@ notes give what the top needs beyond doc/interface.rst, which describes the
 ports and the ring registers.
 
 Figures are taken from the run records in runs/ and name their run. The
-layout that is handed off has not been recorded yet, and its figures are
-marked (run pending).
+layout that is handed off is that of release 1.0, signed off in run r13,
+whose views were read back in the same run.
 
 Hand-off views
 --------------
@@ -40,6 +40,22 @@ driver into the typical and fast models. Each SDC view stands alone. The
 views rule refuses one that still sources another file, so the top reads it
 without the sign-off helpers that the block's own constraints use.
 
+The SDC views are for timing the block's netlist flat inside the top. Their
+port budgets count from the port registers' clock pins (``-reference_pin``),
+which only the netlist has, so they do not apply to the timing models. The
+models' arcs carry the block's clock tree without its 5% derate, so the top
+must derate the model as it derates any cell. Without that derate the
+model's ports differed from the flat netlist by up to 26.6 ps in the
+read-back of r12.
+
+The block meets hold at its inputs with each input driven by
+``BUFx2_ASAP7_75t_R``, as the port budgets assume. The flat read-back, which
+reads the SDC views with undriven inputs, gives the worst input hold as
+−11.00 ps at SS, −8.68 ps at TT and −6.96 ps at FF, each at
+``u_row_buffer/input_data[20]`` (run r13). The top must therefore bring each
+input no earlier than that driver would, which the neighbours' output
+registers and their wires do.
+
 Outline and pins
 ----------------
 
@@ -47,8 +63,9 @@ The die is 315.36 × 80.46 um and the core 313.20 × 78.30 um, 1.08 um inside
 it on every side (run r04). The long edges face north and south. The
 outline must not grow, because the neighbours abut it.
 
-North and south pins are on M5 and west pins on M4. The east edge has no
-pins. Positions are those of the abstract of the r08 layout.
+North and south pins are on M5 and west pins on M4, each drawn along its
+layer's tracks. The east edge has no pins. Positions are those of the
+abstract of the release layout (r13), unchanged since r08.
 
 =====  ==========================================================  ======================
 edge   pins, in order                                              span (um)
@@ -93,14 +110,14 @@ and the chip grid add at a cell, so the block aims its own grid at 1%
 ==========================  ===============  ===============================
 figure                      run              value
 ==========================  ===============  ===============================
-block drop, worst rail      r08              7.2 mV (1.03%), 3 mW a macro,
+block drop, worst rail      r13              4.41 mV (0.63%), 6.0 mW a macro,
                                              supplies ideal at the M9 pins
-left to the top             r08              6.8 mV
-block drop, hand-off        (run pending)
+left to the top             r13              9.59 mV
 ==========================  ===============  ===============================
 
-The r08 figure is 0.2 mV over the block's share, so the top must keep its
-drop to the pins within 6.8 mV until the hand-off figure is known.
+The drop takes 6.0 mW for each macro, twice the 3 mW of the specification,
+so the block's figure is on the safe side. The drop is an estimate, because
+the macros' power rests on their typical view.
 
 Clocks
 ------
@@ -122,12 +139,10 @@ of the port registers about their mean (``make clock-report``).
 =======  ========  ===========================  ===========================
 corner   run       ``clk`` insertion, skew      ``ring_clk`` insertion, skew
 =======  ========  ===========================  ===========================
-SS       r08       349.6 ps, 24.8 ps            91.1 ps, 2.6 ps
-TT       r08       258.3 ps, 22.6 ps            63.7 ps, 1.7 ps
-FF       r08       207.8 ps, 21.3 ps            48.4 ps, 1.3 ps
+SS       r13       393.1 ps, 15.8 ps            92.2 ps, 1.0 ps
+TT       r13       283.5 ps, 11.6 ps            64.7 ps, 0.9 ps
+FF       r13       222.7 ps, 10.6 ps            49.4 ps, 0.9 ps
 =======  ========  ===========================  ===========================
-
-The figures of the hand-off layout are (run pending).
 
 Port budgets
 ------------
@@ -333,4 +348,4 @@ Estimated views
 * The kit has no layout of the macro, so the GDS holds an empty cell of that
   name, placed eight times. The top must merge the memory's own layout into
   it before its layout checks.
-* The drop analysis of r08 took 3 mW for each macro.
+* The drop analysis of r13 took 6.0 mW for each macro.
