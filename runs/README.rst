@@ -17,13 +17,23 @@ r05    309cbaf   mutants, 4 survivors
 r06    309cbaf   bench, core reset
 r07    bf30f56   GDS and views          +36.0            0          +11.5     1,203       0      59,274    14,169
 r08    bf30f56   SIGNOFF PASS           +36.0            0          +11.5                 0      59,274
+r09    ‡         GDS, closure series    +25.4 (flow)     0          +10.7     91          0      51,508    13,519
+r09    ‡         whole sign-off (x15)   +36.1            0          +9.9                  0      51,508
+r10    1513b65   mutant proofs
+r11    482a4ba   sign-off at FF, XOR2
+r12    f27b082   r08 views read back
+r13    3db32e4   SIGNOFF PASS, release  +36.1            0          +9.9      91          0      51,508    13,519
+r14    3db32e4   release bars, PASS
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
+‡ Working trees of the flow between 84adc2c and d0fe6d2; each change that held is committed and named in the
+record.
 
 Records: r01_first_placement.rst, r02_lane_count.rst, r03_mutant_read.rst,
 r04_placement_five_lanes.rst, r05_mutant_survivors.rst, r06_core_reset_copy.rst, r07_back_end.rst,
-r08_whole_signoff.rst.
+r08_whole_signoff.rst, r09_closure.rst, r10_mutant_proofs.rst, r11_fast_corner_arcs.rst, r12_views.rst,
+r13_release_signoff.rst, r14_release_bars.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
 and holds the figures that later whole runs are held to. runs/excerpts/ keeps

@@ -137,8 +137,9 @@ Three changes at that cause were tried and missed:
   The placement moved and the edges over the reserve rose to 235.
 
 The best is 90 edges over the reserve in the first global route of x12 (91
-in x15), each by one track, with the tightest at (210.9, 55.9) um over pair 2
-at 113%. After the setup repair 466 edges are over it (305 in x15). Detailed routing ends with no
+in x15), each by one track. The tightest area was at (210.9, 55.9) um over
+pair 2 at 113% in x12, and at (133.4, 31.9) um under pair 1 at 112% in x15.
+After the setup repair 466 edges are over it in x12 and 305 in x15. Detailed routing ends with no
 violation. The reserve itself is derived in doc/plan.rst from the track use
 of the routes against the global plan (``make route-demand``). This item is
 open. The run-to-run spread of this count (90 to 235 between runs whose
