@@ -14,32 +14,30 @@ modes). Sign-off figures of the final layout are in r13.
 Runs
 ----
 
-=====  =============================================  ===========  ======  =======  =====  ======  ===========
-run    change against the run before                  hold         cells   setup    hold   over    result
-                                                      buffers              (ps)     (ps)   reserve
-=====  =============================================  ===========  ======  =======  =====  ======  ===========
-r07F   starting point (hold margin 18 ps)             7,312        59,274  +36.0    +11.5  1,203
-x1     ECO stage, hold margin 6 ps, macro lead        5,712                                        shift scenes
-                                                                                                   unannotated
-x2     extraction read into every scene, lead at FF,  3,814        55,106  +41.0    +10.4  141
+=====  =============================================  =======  ======  =======  ======  =======  ============
+run    change against the run before                  hold     cells   setup    hold    over     result
+                                                      buffers          (ps)     (ps)    reserve
+=====  =============================================  =======  ======  =======  ======  =======  ============
+r07F   starting point (hold margin 18 ps)             7,312    59,274  +36.0    +11.5   1,203
+x1     ECO stage, hold margin 6 ps, macro lead        5,712                                      shift scenes unannotated
+x2     extraction read into every scene, lead at FF,  3,814    55,106  +41.0    +10.4   141
        M7 straps over the macros, routability-driven
        placement
-x3     tree skew bound 10 ps                          x2's layout                                  no effect
-x4     gated branches balanced to the ungated tree    worse chain                                  dropped
-                                                      links
-x6     chains leaf by leaf behind the tree            2,215        53,513  +26.6    +12.7  194
-x7     x6 with timing-driven placement only           2,366        53,687  +28.0    +10.5  128
-x8     M6 straps 0.16 um, 12 taps timed a macro       2,055        53,553  +33.7    +10.6  95
-x9     crossbar column registers in their slot        stopped at global placement          264     dropped
-       columns, row vectors beside the macros         (WNS −320 ps, wire +39%)
-x10    row vectors beside the macros only             stopped at global route              121     dropped
-x11    chains by 8 ps arrival groups, latest first    1,866        52,767  +25.1    +11.5  90
-x12    no hold repair on the global-route estimate    1,271        52,172  +23.8    +11.6  90      kept
-x13    x12 with M6 straps halved over the macros      stopped at global route              235     dropped
-x14    x12 without hold repair before routing         1,237        52,127  +26.2    +10.0  103     not taken
-x15    x12 with each leaf's registers kept in one     590          51,508  +25.4    +10.7  91      final flow
+x3     tree skew bound 10 ps                                                                     no effect, the layout of x2
+x4     gated branches balanced to the ungated tree                                               dropped, more chain-link buffers
+x6     chains leaf by leaf behind the tree            2,215    53,513  +26.6    +12.7   194
+x7     x6 with timing-driven placement only           2,366    53,687  +28.0    +10.5   128
+x8     M6 straps 0.16 um, 12 taps timed a macro       2,055    53,553  +33.7    +10.6   95
+x9     crossbar column registers in their slot                                          264      dropped, stopped at global placement
+       columns, row vectors beside the macros                                                    (WNS −320 ps, wire +39%)
+x10    row vectors beside the macros only                                               121      dropped, stopped at global route
+x11    chains by 8 ps arrival groups, latest first    1,866    52,767  +25.1    +11.5   90
+x12    no hold repair on the global-route estimate    1,271    52,172  +23.8    +11.6   90       kept
+x13    x12 with M6 straps halved over the macros                                        235      dropped, stopped at global route
+x14    x12 without hold repair before routing         1,237    52,127  +26.2    +10.0   103      not taken
+x15    x12 with each leaf's registers kept in one     590      51,508  +25.4    +10.7   91       final flow
        chain and strip
-=====  =============================================  ===========  ======  =======  =====  ======  ===========
+=====  =============================================  =======  ======  =======  ======  =======  ============
 
 "Over reserve" counts the gcell edges of the first global route whose
 planned use exceeds the capacity that the 15% reserve leaves. No figures of
