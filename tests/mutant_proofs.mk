@@ -26,7 +26,8 @@ mutant_proof_cut = $(MUTANT_PROOF_PYTHON) tests/mutant_proofs/cut_design.py $(1)
 # Each mutant has its own file of miter options in tests/mutant_proofs/mutantNUMBER.args: the registers that
 # it may change at any time, those that must be equal only while a valid bit of the frozen lane is high, and
 # invariants of the frozen design that tie each stage of the result tag pipe to the same stage of the lane.
-# Mutant 93 has none yet, because its proof needs an invariant on the fill state of a row slot.
+# Mutant 93 adds monitors of the frozen row buffer and compares the crossbar and lane registers only while a
+# valid lane reads slot 0. Its induction step has not passed, so it is not in the list.
 
 .PHONY: mutant-proofs mutant-proof-fails
 # The steps of each proof are kept, so that a failed proof can be read and redone from its miter.

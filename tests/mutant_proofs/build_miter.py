@@ -31,7 +31,12 @@ def main():
     parser.add_argument("--when", action="append", default=[],
                         help="REGEX=SIGNAL: registers equal in every cycle with the gold SIGNAL high")
     parser.add_argument("--invariant", action="append", default=[],
-                        help="'A & ~B -> C' over gold signals, NAME or NAME[BIT], asserted as well")
+                        help="'A & ~(B | C) -> D' over gold signals and monitors, NAME or NAME[BIT], asserted as well")
+    parser.add_argument("--monitor", action="append", default=[],
+                        help="NAME=EXPRESSION: a register of the miter, zero at the start, that takes the expression "
+                             "over gold signals and monitors at each edge")
+    parser.add_argument("--split", action="append", default=[],
+                        help="NAME=WIDTH: a register cut into parts of WIDTH bits, NAME[HIGH:LOW], in both designs")
     parser.add_argument("--share", action="store_true",
                         help="give both designs one copy of each register that is asserted equal, and assert "
                              "its next states equal instead")
@@ -58,6 +63,22 @@ def main():
     ports = {}
     for name, port in inputs.items():
         ports[name] = {"direction": "input", "bits": fresh(len(port["bits"]))}
+
+    # SPLIT REGISTERS
+    for rule in args.split:
+        name, width = rule.split("=", 1)
+        width = int(width)
+        for module in designs.values():
+            cell_name = next(key for key in (name, f"$driver${name}") if key in module["cells"])
+            cell = module["cells"].pop(cell_name)
+            size = len(cell["connections"]["Q"])
+            for low in range(0, size, width):
+                high = min(low + width, size)
+                part = dict(cell)
+                part["parameters"] = dict(cell["parameters"], WIDTH=high - low)
+                part["connections"] = {pin: (bits[low:high] if pin in ("D", "Q") else bits)
+                                       for pin, bits in cell["connections"].items()}
+                module["cells"][f"{name}[{high - 1}:{low}]"] = part
 
     # REGISTER PAIRS
     def registers(module):
@@ -188,6 +209,83 @@ def main():
         }
         assertions.append(label)
 
+    # EXPRESSIONS
+    # Conditions, monitors and invariants are one-bit expressions of ~, &, | and parentheses over
+    # gold signals, NAME or NAME[BIT], and monitors.
+    monitors = {}
+
+    def gate(kind, inputs):
+        bit = fresh()
+        cells[f"expression/{len(cells)}${kind[1:]}"] = logic_cell(kind, inputs, bit)
+        return bit
+
+    def term(text):
+        if text in monitors:
+            return monitors[text]
+        match = re.fullmatch(r"(.+?)(?:\[(\d+)\])?", text)
+        bits = signal("gold", match.group(1))
+        bit = [bits[int(match.group(2))]] if match.group(2) else bits
+        if len(bit) != 1:
+            raise SystemExit(f"{text} is not one bit")
+        return bit
+
+    def expression(text):
+        tokens = re.findall(r"[~&|()]|[^\s~&|()]+", text)
+        position = [0]
+
+        def peek():
+            return tokens[position[0]] if position[0] < len(tokens) else None
+
+        def take(token=None):
+            found = peek()
+            if found is None or (token is not None and found != token):
+                raise SystemExit(f"cannot read '{text}'")
+            position[0] += 1
+            return found
+
+        def either():
+            value = both()
+            while peek() == "|":
+                take("|")
+                value = gate("$or", [value, both()])
+            return value
+
+        def both():
+            value = single()
+            while peek() == "&":
+                take("&")
+                value = gate("$and", [value, single()])
+            return value
+
+        def single():
+            token = take()
+            if token == "~":
+                return gate("$not", [single()])
+            if token == "(":
+                value = either()
+                take(")")
+                return value
+            return term(token)
+
+        value = either()
+        if peek() is not None:
+            raise SystemExit(f"cannot read '{text}'")
+        return value
+
+    # MONITORS
+    # A monitor records a fact of the frozen design's past, so that an invariant can name it.
+    for rule in args.monitor:
+        name, _ = rule.split("=", 1)
+        monitors[name.strip()] = fresh()
+    for rule in args.monitor:
+        name, text = (part.strip() for part in rule.split("=", 1))
+        cells[f"monitor/{name}$dff"] = {
+            "hide_name": 0, "type": "$dff", "parameters": {"CLK_POLARITY": 1, "WIDTH": 1},
+            "attributes": {}, "port_directions": {"CLK": "input", "D": "input", "Q": "output"},
+            "connections": {"CLK": ports["clk"]["bits"], "D": expression(text), "Q": monitors[name]},
+        }
+        netnames[f"monitor/{name}"] = {"hide_name": 0, "bits": monitors[name], "attributes": {}}
+
     # OUTPUTS
     for name, port in gold["ports"].items():
         if port["direction"] == "output":
@@ -237,12 +335,8 @@ def main():
 
         # A delayed condition is the gold signal of the cycle before, starting low.
         if key not in delayed:
-            match = re.fullmatch(r"(.+?)(?:\[(\d+)\])?", rule)
-            source = signal("gold", match.group(1))
-            if match.group(2):
-                source = [source[int(match.group(2))]]
-            if len(source) != 1:
-                raise SystemExit(f"condition {rule} is not one bit")
+            source = expression(rule)
+            rule = re.sub(r"\s+", "", rule)
             if delay:
                 past = fresh()[0]
                 cells[f"past/{rule}$dff"] = {
@@ -259,35 +353,9 @@ def main():
         counts["after"] += 1
 
     # INVARIANTS
-    def term(text):
-        text = text.strip()
-        negate = text.startswith("~")
-        text = text.lstrip("~").strip()
-        match = re.fullmatch(r"(.+?)(?:\[(\d+)\])?", text)
-        bits = signal("gold", match.group(1))
-        bit = [bits[int(match.group(2))]] if match.group(2) else bits
-        if len(bit) != 1:
-            raise SystemExit(f"{text} is not one bit")
-        if negate:
-            inverted = fresh()
-            cells[f"invariant/{len(cells)}$not"] = logic_cell("$not", [bit], inverted)
-            return inverted
-        return bit
-
-    def conjunction(text):
-        value = None
-        for part in text.split("&"):
-            bit = term(part)
-            if value is not None:
-                both = fresh()
-                cells[f"invariant/{len(cells)}$and"] = logic_cell("$and", [value, bit], both)
-                bit = both
-            value = bit
-        return value
-
     for number, rule in enumerate(args.invariant):
         premise, conclusion = rule.split("->")
-        premise_bit, conclusion_bit = conjunction(premise), conjunction(conclusion)
+        premise_bit, conclusion_bit = expression(premise), expression(conclusion)
         not_premise = fresh()
         cells[f"invariant/{number}$premise"] = logic_cell("$not", [premise_bit], not_premise)
         check = fresh()
