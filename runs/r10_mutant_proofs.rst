@@ -111,7 +111,7 @@ Results
 mutant  result          run
 ======  ==============  ==============================================
 17      proved          base case and induction pass, 199 s
-93      open            not run, see below
+93      open            induction step fails, see below
 99      proved          base case and induction pass, 113 s
 101     proved          base case and induction pass, 105 s
 3       refuted         counterexample at cycle 32, 70 s
@@ -152,13 +152,49 @@ all           32      29        2           1
 control       20      17        0           3
 ============  ======  ========  ==========  ========
 
+Mutant 93, a failed attempt
+---------------------------
+
+A later attempt gave the miter builder one-bit expressions for its
+conditions and invariants, monitor registers over the frozen design
+(``--monitor NAME=EXPR``) and registers cut into parts (``--split``). Its
+miter for mutant 93 (``tests/mutant_proofs/mutant93.args``) keeps twice the
+registers that the early copy of beat 3 can reach: beat register 3 of
+slot 0, the slot 0 half of ``column_broadcast`` and ``broadcast_q``,
+``column_start`` and ``start_q`` of each lane, and the operand, product and
+sum stages of every lane. Everything else is shared.
+
+* Beat register 3 is compared unless the monitor ``slot0_partial`` is set.
+  A slot 0 write of beats 0 to 2 sets it, and the slot 0 write of beat 3 or
+  ``scan_en`` clears it, since either loads the register in both designs.
+* The crossbar halves of slot 0 are compared while a lane valid at that
+  stage has slot 0, the start paths of lane l while lane l is valid there,
+  and the lane stages under their valid bits.
+* Invariants of the frozen row buffer, sequencer and packer tie a full
+  slot 0 to no partial row and no pending write of beats 0 to 2, a lane
+  issued on slot 0 to a full or just released slot, an idle block to a
+  taken stream or a zero mask, and the packer's final beat to
+  ``input_done``. Each is asserted.
+
+The base case passed to depth 10, and the induction step failed on the
+packer invariant (``out_valid_q & out_final_q -> input_done``) after
+13 min 22 s::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned FAIL for induction
+    DONE (UNKNOWN, rc=4)
+
+The induction step stops at the first assertion it can break, so the other
+23 invariants are neither proved nor refuted, and the counterexample was
+not read. The packer invariant needs a stronger form, for example no final
+beat pending while the sequencer is idle. Mutant 93 stays open, and
+``make mutant-proofs MUTANT_PROOF_NUMBERS=93`` fails. With the extended
+builder, 17, 99 and 101 still prove and 3 is still refuted (8 min 2 s).
+
 What was not done
 -----------------
 
-* Mutant 93 needs an invariant that ties beat register 3 of slot 0 to the
-  fill state of the slot (equal unless a beat before beat 3 was the last one
-  written to the slot) and to the slot release of the sequencer. The miter
-  takes no such invariant yet, so its proof was not run and it stays open.
+* Mutant 93 is not proved, and no test can reach it.
   ``make mutant-proofs`` covers 17, 99 and 101.
 * The proofs hold for a start from zeros with the ring node and the macros
   as boxes. A start from any state followed by a reset was not proved.
