@@ -222,6 +222,8 @@ address  name       bits   reset    function
 0x03     STATUS     0      0        busy (read only)
                     1      0        overrun, sticky, write one to clear
                     2      0        mismatch, sticky, write one to clear
+                    3      0        saturated, sticky, write one to clear
+                                    (release 1.1; reads 0 in release 1.0)
 =======  =========  =====  =======  ============================================
 
 Unused bits read 0. Other addresses read 0 and ignore writes. When an event
@@ -245,6 +247,51 @@ handshake is in progress stay pending for the next one, so an event is never
 lost while both domains are out of reset, however close together events come.
 Several events before one handshake set the bit once. ``busy`` is high
 within 4 ``ring_clk`` cycles of a rebuild's start and low within 4 of its end.
+
+Saturation event (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds STATUS bit 3. An entry is saturated when its rounded value,
+before the clamp, lies outside −32,768 to 32,767 in the real or the imaginary
+part. A value that rounds to exactly −32,768 or 32,767 is not saturated (for
+example −32,768.5, which rounds to even, or −32,769 + 2,048/4,096 + 1/4,096,
+which rounds up to −32,768). A value of 32,767.5 rounds to even, to 32,768, and
+is saturated.
+
+A rebuild that sends at least one saturated entry on ``out_data`` raises one
+saturation event at the edge at which its last output beat is taken, and bit 3
+is set within 12 ``ring_clk`` cycles of that edge. The event follows the rules
+of the other two (see `Status events`_): it stays pending while a handshake
+runs, an event and a clearing write at the same ring edge leave the bit set,
+and an event found while the ring is in reset is not recorded. Only entries
+that the rebuild sends count. The zero slots past a − 1 of a row's last beat
+are never saturated, and entries of an earlier rebuild never count, so a
+rebuild with no saturated entry never sets the bit, whatever the rebuild
+before it sent. A rebuild aborted by a core reset raises no event, even when
+it had already sent a saturated entry. A ring reset during a rebuild does not
+stop its event: the event is recorded when the ring is out of reset at the
+rebuild's last beat. A rebuild with a = 16 sends the inverse unchanged and
+never saturates.
+
+Busy falls before bit 3 is set, so the firmware reads STATUS again
+12 ``ring_clk`` cycles after it has seen busy low. Bit 3 is final by then.
+Bit 3 gathers the events of every rebuild since the last clearing write.
+When a strobe follows the last beat within a few cycles, busy can show no
+low phase at the ring, so a controller that reads bit 3 for each rebuild
+must wait for that read before it strobes the next one.
+
+Near a reset the event follows the 1.0 rules for pending events:
+
+* Core reset. A rebuild whose last beat is not taken by edge E + 2 is
+  aborted and raises no event. One whose last beat is taken at edge E − 20
+  or earlier sets bit 3. For a last beat from E − 19 to E + 2 the order is
+  free, because the event's request is cleared at E + 5 and the ring may or
+  may not have sampled it by then.
+* Ring reset. The reset clears bit 3, and the core drops pending events
+  while it sees the ring in reset, so an event raised before ``ring_rst_n``
+  rises is not in STATUS after the reset. An event raised 4 or more ``clk``
+  cycles after ``ring_rst_n`` rises sets bit 3 within 12 ``ring_clk``
+  cycles of the last beat. Within those 4 cycles the order is free.
 
 Resets
 ------

@@ -77,8 +77,10 @@ cycles under the budget. Stalls come on top:
 * Row refill. An active row needs a row slot, and a slot is freed only after
   the operand read of the last step of its last group (DR1). Rows of
   inactive lines take no slot and are accepted whenever the rebuild still
-  needs beats (DR2), so the 64 beats of a tone arrive well inside the
-  fastest tone (64 cycles at a = 16).
+  needs beats (DR2). A tone's 64 beats take 64 cycles at one beat a cycle,
+  which is longer than the lanes need at some active counts (52 cycles at
+  a = 16, 15 at a = 1 with five lanes). The input stream then sets the pace,
+  with a floor of 2,048 cycles a rebuild, still well under the budget.
 * Packer room. A group issues only when the packer has room for its results.
   With three row slots in the assembly buffer (DR3) a row drains while the
   next two fill.
@@ -263,8 +265,21 @@ drifts by more than half a point.
 * South band. The lanes sit in L equal columns along the length, each lane's
   registers in bit order. The packer and output registers lie along the
   south edge, ``out_data`` bit 32m + i over slot column m in bit order.
-* West control strip. Command registers, sequencer, ring node, crossing and
-  reset synchronizers, beside their pins.
+* West control strip. The command registers and checks of the sequencer
+  (``strobe``, ``strobe_mask``, ``strobe_pattern``, ``busy`` and the event
+  flags), the ring node, the core side of the crossings and the reset
+  synchronizers, beside their pins.
+* Issue state of the sequencer. Its state, tone, step and position
+  registers, the lane selects and the tag pipeline lie between macro pairs 0
+  and 1 (x from 75 to 140 um in the 1.0 layout, shown red in
+  ``doc/layout.png``). No region holds them, and placement puts them at the
+  centre of their loads. Those are the five lane columns along the whole
+  south band, the crossbar's selects and the read enables and word addresses
+  of all eight macros, so the centre lies east of the strip. The command
+  checks talk only to the west pins and stay in the strip. The earlier plan
+  put the whole sequencer in the strip, but the floorplan never fenced it,
+  and the released layout meets timing with the issue state where placement
+  put it, so the plan follows the layout.
 * Bit-slice columns. The placement script places every lane, row-buffer and
   output register in its assigned column, and a check of our own holds each
   after detailed placement and after each post-route ECO. The assignment is
@@ -337,3 +352,102 @@ comparison, gate simulation, structure and crossing checks of the sign-off
 command. The outline that the 52% starting utilization gives is a core of
 313.20 × 78.30 um and a die of 315.36 × 80.46 um, 25,374 um² of die area.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS bit 3, ``saturated`` (doc/interface.rst, "Saturation
+event"). It is built as an ECO on the routed 1.0 database, so 1.0 stays
+buildable and signed off as it is. The RTL, model and testbench changes are
+patches in ``eco/``, which make applies to a copy under
+``build/release_1_1``.
+
+Logic
+~~~~~
+
+* Each lane. ``psw_round`` gives a flag for its part, taken from the rounded
+  value before the clamp. The clamp select is not the flag, because it also
+  fires for −32,769 rounded up, which rounds to −32,768 exactly. The lane
+  registers ``result_saturated`` with ``result_q``, on the lane's gated clock.
+  It is a lane register and its name matches the lane pattern of the column
+  data, so it has its place in the lane's column.
+* Packer. Each lane's flag counts only with that lane's own tag, since an
+  idle lane keeps the flag of its last result. ``rebuild_saturated`` is set by
+  any counted flag and is clear while no rebuild runs (``busy`` low) and in a
+  core reset, not in a ring reset. Every tagged entry of a rebuild is sent,
+  so at the edge where the rebuild's last beat is taken the register says
+  whether a saturated entry was sent, and ``event_saturated`` pulses there.
+  The register is cleared by ``busy`` rather than by the accepted strobe,
+  because ``busy`` is one register while the accept term is a wide cone of
+  the command checks. No tag arrives while ``busy`` is low, so the two agree
+  at the ports.
+* Core configuration. A third event bit, with its own pending level and
+  four-phase handshake (``event_req[2]``, ``event_ack[2]``), exactly as the
+  two events of 1.0. The handshake bits are independent levels, so sharing
+  the synchronizer vector with the other two events is safe.
+* Ring node. A third request synchronizer bit, acknowledge bit and sticky
+  bit. STATUS reads ``{12'd0, saturated, mismatch, overrun, busy}`` and a
+  write clears bits 3 to 1 where it writes ones.
+
+From the last beat the event needs one ``clk`` edge to raise its request,
+two ``ring_clk`` edges through the synchronizer and one more for the sticky
+bit, so bit 3 is set within 5 ``ring_clk`` cycles, inside the 12 that the
+specification gives. Busy falls within 4, which is why the firmware reads
+STATUS again 12 ``ring_clk`` cycles after it sees busy low.
+
+ECO
+~~~
+
+The 1.1 RTL is synthesized by the 1.0 script, which keeps every register's
+name and polarity. It has 14 registers more than 1.0 and drops none, so the
+ECO only adds logic.
+
+* ``eco/netlist_patch.py`` takes the fan-in cone of each added register from
+  the 1.1 netlist, back to registers of 1.0 and input ports. Gate and net
+  names of the two netlists differ, so every gate of a cone is copied and
+  only registers are shared. A 1.0 register whose cone reaches an added
+  register has changed function. There is one, ``u_ring_node/read_low[3]``,
+  which now reads ``sticky[2]`` at STATUS. It keeps its 1.0 input while
+  ``sticky[2]`` is 0 and takes the copied 1.1 cone while it is 1, by one
+  inverter and one AO22, so no 1.0 gate loses its load.
+* ``eco/saturation_eco.tcl`` runs on the routed 1.0 database before fill. It
+  starts from the 1.0 database after the post-route repair and before fill
+  (``build/trogon_psw/6_6_eco.odb``). It creates the gates and nets, makes
+  each added register the scan twin of its flip-flop, gives it the clock
+  leaf and scan enable of its sibling and puts it in the chain just ahead of
+  that sibling. The sibling is a 1.0 register on the same clock net as the
+  added register in the 1.1 netlist, so behind the same clock gate or on the
+  same root, and of those the nearest by name (``result_q[9]`` of its lane
+  for a lane flag, ``skid_valid`` for ``rebuild_saturated``, the next lower
+  bit for the event registers). The equivalence check compares each
+  register's clock source, so a flag on the wrong gate would fail it. An
+  added register starts on its sibling's place, which for a lane flag lies
+  in the lane's column, and each gate starts at the mean of the cells it
+  connects to. They are legalized into free sites with every 1.0 cell
+  locked. The touched nets lose their wires and are routed again
+  incrementally. The routed result is extracted, and repair runs at SS and
+  FF in both modes with the 6 ps hold margin while every 1.0 cell is
+  ``dont_touch``, so it adds buffers and sizes only new cells. The stage then
+  checks that no 1.0 cell moved, changed or went away and that every column
+  register is in its column.
+* The 1.0 finishing script fills the ECO's database and writes the final
+  database, and the 1.0 scripts write the GDS and the views. The chain list
+  is traced again from the final netlist, so it has the added registers and
+  the inversions that their QN outputs bring.
+* The crossings of the new event bits need no constraint of their own,
+  because the constraints bound every path between ``clk`` and ``ring_clk``
+  by clock, and the sign-off crossing check finds the new synchronizer bits
+  by the names that the 1.0 entries give.
+* Sign-off proves the ECO netlist equal to the resynthesized 1.1 netlist and
+  to the 1.1 RTL, and holds ports, pins, pin order, outline, placement and the
+  clock tree to the 1.0 layout, with the 14 added flip-flops as the listed
+  exceptions of the tree.
+
+Rounding decides saturation only at the truncated values 32,767 and
+−32,769. Both are odd, so their round-up is bit 11 alone, and each part's
+flag is written on bits 39 to 11 of the accumulator (29 bits). The
+accumulator never leaves 36 bits, so 25 would do, but synthesis cannot know
+that.
+
+The plan estimated about 370 cells and 300 rerouted nets. The figures of
+the ECO are in run r15.
