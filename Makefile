@@ -63,17 +63,18 @@ include tests/mutant_proofs.mk
 
 # SIGN-OFF
 # The whole sign-off run and the project's own scripts, from the routed layout and its views, with the proofs
-# of the mutation check's survivors.
+# of the mutation check's survivors, for release 1.0 and then for the 1.1 ECO on it.
 # SIGNOFF_ARGS passes options to the run, such as --record after a change that moves the recorded figures.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 
-signoff: gds views
+signoff: gds views release-1.1-views
 	status=0; \
 	signoff run signoff/trogon_psw.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) mutant-proofs mutant-proof-fails || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
 	exit $$status
 
 # CLOCK REPORT
@@ -99,3 +100,4 @@ layout-script:
 	test -n "$(SCRIPT)"
 	$(call run_layout,$(SCRIPT))
 include tests/handoff.mk
+include eco/eco.mk

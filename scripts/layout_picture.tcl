@@ -28,6 +28,17 @@ dict for {column range} $columns {
   puts $scene "column $column [format {%.3f %.3f} {*}$range]"
 }
 
+# CELLS ADDED BY AN ECO
+# PICTURE_ADDED can name a file of instances, one a line, which are then drawn as a group of their own.
+set added {}
+if {[info exists env(PICTURE_ADDED)]} {
+  set stream [open $env(PICTURE_ADDED)]
+  foreach name [split [string trim [read $stream]] \n] {
+    dict set added $name 1
+  }
+  close $stream
+}
+
 # CELLS BY GROUP
 # Synthesis keeps names only on registers, clock gates and macros, so every other logic cell is written with
 # the group "logic" and takes a unit from its neighbours when the picture is drawn.
@@ -43,7 +54,9 @@ foreach inst [$block getInsts] {
   if {[$master isFiller] || [$master isEndCap] || [string match *WELLTAP [$master getType]]} {
     continue
   }
-  if {[regexp {^(clkbuf_|clock_macro_buffer)} $name]} {
+  if {[dict exists $added $name]} {
+    set group added
+  } elseif {[regexp {^(clkbuf_|clock_macro_buffer)} $name]} {
     set group clock
   } elseif {[regexp {^(hold|rebuffer|load_slew|input|output)\d|^scan_enable_buffer} $name]} {
     set group buffer

@@ -23,6 +23,8 @@ greys = {
     "buffer": ("buffers added by the flow", 0xA8A8A8),
     "logic": ("logic without a unit", 0xDDDDDD),
 }
+added_label = "cells added by the ECO"
+added_colour = 0x000000
 column_shade = 0.55
 macro_fill = 0xECEFF1
 macro_frame = 0x37474F
@@ -37,6 +39,7 @@ ruler_height = 3.4
 legend_text = 3.0
 swatch = 3.0
 line_pitch = 4.6
+added_marker = 1.2
 legend_columns = 4
 
 
@@ -159,8 +162,13 @@ def main():
 
     # CELLS
     counts = collections.Counter()
+    added = []
     for (group, box, column), name in zip(cells, unit):
-        key = group if group in ("clock", "buffer") or name is None else name
+        key = group if group in ("clock", "buffer", "added") or name is None else name
+        if key == "added":
+            counts[key] += 1
+            added.append(box)
+            continue
         if key in greys:
             colour = greys[key][1]
         elif column:
@@ -170,7 +178,14 @@ def main():
         counts[key if key in greys else "unit"] += 1
         picture.shapes(key, colour).insert(db.DBox(*box))
     print(f"cells {len(cells)}: in a unit {counts['unit']}, clock tree {counts['clock']}, "
-          f"added buffers {counts['buffer']}, without a unit {counts['logic']}")
+          f"added buffers {counts['buffer']}, without a unit {counts['logic']}, added by an ECO {counts['added']}")
+
+    # Added cells are drawn over the rest, each at least a marker wide, so that a single gate shows.
+    for box in added:
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        half = max(added_marker, box[2] - box[0], box[3] - box[1]) / 2
+        picture.shapes("added", added_colour).insert(db.DBox(x - half, y - half, x + half, y + half))
 
     # MACROS
     for name, box in scene["macros"]:
@@ -206,6 +221,8 @@ def main():
     # LEGEND
     entries = [(label, colour, darker(colour, column_shade)) for label, colour, _ in units]
     entries += [(label, colour, None) for label, colour in greys.values()]
+    if added:
+        entries.append((added_label, added_colour, None))
     entry_width = (die[2] - die[0]) / legend_columns
     y -= 1.4
     for position, (label, colour, column_colour) in enumerate(entries):
