@@ -108,11 +108,87 @@ foreach gate $patch_gates {
 # Each is the scan twin of the register that synthesis gave. It takes the clock leaf and scan enable of its
 # sibling and enters the chain just ahead of it, so the chains keep their order by leaf and no hold buffer of
 # a link is left without a load.
+# A synchronizer's first stage must be followed in its chain by its own second stage. Where the sibling is
+# such a second stage, the added register goes ahead of the pair instead.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc chain_predecessor {inst} {
+  set net [[$inst findITerm SI] getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  return ""
+}
+
+proc clock_root {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return [clock_root [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
+# A first stage takes its data, through at most one inverter or buffer, from a register of the other clock
+# or from an asynchronous input, as the flow's own stitching finds it.
+proc first_stage {inst} {
+  global asynchronous_inputs
+  set net [[$inst findITerm D] getNet]
+  set driver [driver_of $net]
+  if {$driver ne "" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+    set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+    set driver [driver_of $net]
+  }
+  if {$driver eq ""} {
+    return [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] in $asynchronous_inputs}]
+  }
+  expr {[[$driver getMaster] isSequential]
+        && [clock_root [[$driver findITerm CLK] getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]}
+}
+
+proc feeds_data {from to} {
+  set data [[$to findITerm D] getNet]
+  set net [[$from findITerm QN] getNet]
+  if {$net eq $data} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] eq $data} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set twins [dict create {*}$scan_twins]
 set added_registers {}
 foreach entry $patch_added sibling_entry $patch_siblings {
   lassign $entry name master pins
   set sibling [$block findInst [lindex $sibling_entry 1]]
+  set chain_next $sibling
+  set predecessor [chain_predecessor $sibling]
+  if {$predecessor ne "" && [first_stage $predecessor] && [feeds_data $predecessor $sibling]} {
+    set chain_next $predecessor
+  }
   set scan_master [dict get $twins [regsub {_ASAP7_75t_\w+$} $master {}]][regsub {^.*(_ASAP7_75t_\w+)$} $master {\1}]
   # The database keeps the netlist's escapes in flat names, as the 1.0 registers have them.
   set inst [odb::dbInst_create $block [master_of $scan_master] [string map {/ \\/ [ \\[ ] \\]} $name]]
@@ -123,9 +199,9 @@ foreach entry $patch_added sibling_entry $patch_siblings {
   }
   connect $inst CLK [[$sibling findITerm CLK] getNet]
   connect $inst SE [[$sibling findITerm SE] getNet]
-  set link [[$sibling findITerm SI] getNet]
+  set link [[$chain_next findITerm SI] getNet]
   connect $inst SI $link
-  connect $sibling SI [[$inst findITerm QN] getNet]
+  connect $chain_next SI [[$inst findITerm QN] getNet]
   lappend created $inst
   lappend added_registers $inst
 }
