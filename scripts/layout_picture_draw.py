@@ -83,7 +83,7 @@ def assign_units(cells, nets):
     for members in nets:
         for member in members:
             neighbours[member].extend(other for other in members if other != member)
-    unit = [None if group in greys else group for group, _, _ in cells]
+    unit = [None if group in greys or group == "added" else group for group, _, _ in cells]
     open_cells = [index for index, (group, _, _) in enumerate(cells) if group in ("logic", "buffer")]
     while open_cells:
         found = {}
