@@ -106,11 +106,13 @@ release-1.1-handoff: $(ECO_RESULTS)/6_final.def
 	exit $$status
 
 # RELEASE 1.1 SIGN-OFF
+# SIGNOFF_1_1_ARGS passes options to the 1.1 run alone, such as --record, which leaves the 1.0 rows as they are.
 .PHONY: signoff-1.1
+SIGNOFF_1_1_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff-1.1: release-1.1-views
 	status=0; \
-	signoff run signoff/trogon_psw_1_1.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/trogon_psw_1_1.toml -j 8 $(SIGNOFF_1_1_ARGS) || status=1; \
 	$(MAKE) release-1.1-own || status=1; \
 	$(MAKE) release-1.1-clock-report || status=1; \
 	$(MAKE) release-1.1-handoff || status=1; \
