@@ -40,14 +40,27 @@ signoff run signoff/trogon_psw.toml --only lock,design,bench,coverage,mutants -j
     --out build/signoff/ci_function > "$logs/function.log" 2>&1 &
 function_job=$!
 
+# RELEASE 1.1 SOURCES AND MODEL
+step release-1.1-source make release-1.1-source
+step model-1.1 python3 build/release_1_1/model/test_model.py
+step model-1.1-fault python3 build/release_1_1/model/test_model.py --fault round_half_up
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
+
+# The 1.1 bench, its coverage and mutants start once the 1.0 ones are done, beside the last layout steps.
+wait $function_job
+record function $?
+signoff run signoff/trogon_psw_1_1.toml --only lock,design,bench,coverage,mutants -j 8 \
+    --out build/signoff/ci_function_1_1 > "$logs/function-1.1.log" 2>&1 &
+function_1_1_job=$!
+
 step equivalence make equivalence
 step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.def \
     --out build/signoff/ci_early
 
-wait $function_job
-record function $?
+wait $function_1_1_job
+record function-1.1 $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
