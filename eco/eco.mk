@@ -134,3 +134,85 @@ doc/layout_1_1.png: $(PICTURE_WORK)/release_1_1.scene scripts/layout_picture_dra
 	@test -n "$(PICTURE_RUN)" || { echo "name the run of the layout: make picture-1.1 PICTURE_RUN=rNN"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture_draw.py $< $@ \
 	  --caption "Run $(PICTURE_RUN), release 1.1 layout (6_final of the ECO) drawn by make picture-1.1"
+
+# RELEASE 1.1 MUTANT PROOFS
+# The survivors of the 1.1 mutation check are the 1.0 survivors under new numbers, and are proved equal to
+# the 1.1 RTL as those were to the 1.0 RTL. Each 1.1 number names the edit of tests/mutant_proofs/mutate.py
+# that makes it. The lane flag loads with result_q, so the miter options let it differ while result_q may.
+# The ring node is a box, whose event ports are a bit wider in 1.1.
+ECO_PROOF_DIR := build/mut_proofs_1_1
+ECO_PROOF_MUTANTS := 19:17 99:99 102:101
+ECO_PROOF_KILLED := 3:3
+eco_proof_edit = $(word 2,$(subst :, ,$(filter $(1):%,$(ECO_PROOF_MUTANTS) $(ECO_PROOF_KILLED))))
+ECO_PROOF_NUMBERS := $(foreach entry,$(ECO_PROOF_MUTANTS),$(firstword $(subst :, ,$(entry))))
+ECO_PROOF_RTL = $(filter-out $(MUTANT_PROOF_CUT_FILES),$(RTL_FILES))
+
+eco_proof_read = yosys -q -l $(2).log -p 'read_verilog -sv -lib $(ECO_PROOF_DIR)/boxes.v; \
+  read_slang --top trogon_psw --ignore-timing --ignore-assertions $(addprefix $(1),$(ECO_PROOF_RTL)); \
+  proc; flatten; memory_map; opt_clean; write_json $(2).json'
+
+.PHONY: release-1.1-mutant-proofs release-1.1-mutant-proof-fails
+.PRECIOUS: $(ECO_PROOF_DIR)/gold/cut.json $(ECO_PROOF_DIR)/m%/src/mutant.txt $(ECO_PROOF_DIR)/m%/cut.json \
+  $(ECO_PROOF_DIR)/m%/induction.json $(ECO_PROOF_DIR)/m%/status
+
+release-1.1-mutant-proofs: $(foreach number,$(ECO_PROOF_NUMBERS),$(ECO_PROOF_DIR)/m$(number)/proved)
+	@echo "1.1 mutant proofs: $(ECO_PROOF_NUMBERS) proved equal to the 1.1 RTL"
+
+release-1.1-mutant-proof-fails: $(foreach entry,$(ECO_PROOF_KILLED),$(ECO_PROOF_DIR)/m$(firstword $(subst :, ,$(entry)))/refuted)
+	@echo "1.1 mutant proofs: $(ECO_PROOF_KILLED) refuted, as it must be"
+
+$(ECO_PROOF_DIR)/boxes.v: tests/mutant_proofs/boxes.v
+	@mkdir -p $(@D)
+	sed -E 's/\[1:0\]( +event_(req|ack))/[2:0]\1/' $< > $@
+	test $$(grep -c '\[2:0\] *event_' $@) -eq 2
+
+$(ECO_PROOF_DIR)/gold/cut.json: $(ECO_SOURCE)/design_1_1.json $(ECO_PROOF_DIR)/boxes.v tests/mutant_proofs/cut_design.py
+	@mkdir -p $(@D)
+	$(call eco_proof_read,$(ECO_SOURCE)/,$(@D)/read)
+	$(call mutant_proof_cut,$(@D)/read,$@)
+
+$(ECO_PROOF_DIR)/m%/src/mutant.txt: $(ECO_SOURCE)/design_1_1.json tests/mutant_proofs/mutate.py
+	rm -rf $(@D)
+	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/mutate.py $(call eco_proof_edit,$*) $(@D) --root $(ECO_SOURCE)
+	sed -i 's/^/1.1 mutant $* is /' $@
+
+$(ECO_PROOF_DIR)/m%/cut.json: $(ECO_PROOF_DIR)/m%/src/mutant.txt $(ECO_PROOF_DIR)/boxes.v tests/mutant_proofs/cut_design.py
+	$(call eco_proof_read,$(@D)/src/,$(@D)/read)
+	$(call mutant_proof_cut,$(@D)/read,$@)
+
+$(ECO_PROOF_DIR)/m%/share.args: $(wildcard tests/mutant_proofs/mutant*.args)
+	@mkdir -p $(@D)
+	sed -E 's/\\\.result_q\$$=/\\.(result_q|result_saturated)$$=/' \
+	  tests/mutant_proofs/mutant$(call eco_proof_edit,$*).args > $@
+	grep -q 'result_saturated' $@
+
+$(ECO_PROOF_DIR)/m%/induction.json: $(ECO_PROOF_DIR)/gold/cut.json $(ECO_PROOF_DIR)/m%/cut.json \
+    tests/mutant_proofs/build_miter.py $(ECO_PROOF_DIR)/m%/share.args
+	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/build_miter.py $(ECO_PROOF_DIR)/gold/cut.json \
+	  $(@D)/cut.json $@ --share @$(@D)/share.args
+
+$(ECO_PROOF_DIR)/m%/status: $(ECO_PROOF_DIR)/m%/induction.json tests/mutant_proofs/induction.sby
+	rm -rf $(@D)/induction
+	cp tests/mutant_proofs/induction.sby $(@D)/induction.sby
+	cd $(@D) && status=0 && timeout $(MUTANT_PROOF_SECONDS) sby -f induction.sby > induction.log 2>&1 \
+	  || status=$$?; echo "sby exit $$status" >> induction.log
+	grep -h "DONE\|sby exit" $(@D)/induction.log > $@
+
+$(ECO_PROOF_DIR)/m%/proved: $(ECO_PROOF_DIR)/m%/status
+	@if grep -q "DONE (PASS" $<; then \
+	  cp $< $@; cat $(@D)/src/mutant.txt $@; \
+	else \
+	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "1.1 mutant $*: not proved"; exit 1; \
+	fi
+
+$(ECO_PROOF_DIR)/m%/refuted: $(ECO_PROOF_DIR)/m%/induction.json tests/mutant_proofs/induction.sby
+	rm -rf $(@D)/bmc $@
+	sed -e 's/^mode prove/mode bmc/' -e 's/^depth .*/depth $(MUTANT_PROOF_BMC_DEPTH)/' \
+	  tests/mutant_proofs/induction.sby > $(@D)/bmc.sby
+	cd $(@D) && status=0 && timeout $(MUTANT_PROOF_SECONDS) sby -f bmc.sby > bmc.log 2>&1 || status=$$?; \
+	  echo "sby exit $$status" >> bmc.log
+	@if grep -q "DONE (FAIL" $(@D)/bmc.log; then \
+	  grep -h "failed assertion\|DONE" $(@D)/bmc.log > $@; cat $(@D)/src/mutant.txt $@; \
+	else \
+	  tail -3 $(@D)/bmc.log; echo "1.1 mutant $*: no counterexample"; exit 1; \
+	fi
