@@ -116,6 +116,7 @@ signoff-1.1: release-1.1-views
 	$(MAKE) release-1.1-own || status=1; \
 	$(MAKE) release-1.1-clock-report || status=1; \
 	$(MAKE) release-1.1-handoff || status=1; \
+	$(MAKE) release-1.1-mutant-proofs release-1.1-mutant-proof-fails || status=1; \
 	exit $$status
 
 # RELEASE 1.1 PICTURE
