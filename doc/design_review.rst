@@ -129,3 +129,135 @@ Second review
        mismatch (while the ring is in reset the event is not recorded).
      - bench ``ring_reset`` and ``core_reset``; a copy fetched across a
        core reset is fresh (runs r06)
+
+Release 1.1 review
+------------------
+
+The release 1.1 plan (the saturation event, built as an ECO) was reviewed
+before its RTL was written, by one reviewer with the requirements and the
+1.0 documents, and the plan was then fixed. A second reviewer, who had only
+the requirements, the plan and the interface, reviewed the ECO plan once it
+was written. Rows ER1 to ER5 are the first review and ER6 to ER13 the
+second. Bench runs are those of the 1.1 testbench, named as in its
+runs.txt. The ``saturation`` run reports each of its scenarios by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER1
+     - Back-to-back worst-subset rebuilds. Rebuild N − 1 saturates and
+       sets bit 3, an entry early in N saturates while the bit is still
+       set, and the clearing write for N − 1 arrives about 400 ring cycles
+       into N. If the event is raised per result, bit 3 reads 0 after N.
+       A core reset after a saturated result entered the packer would also
+       leave the bit set.
+     - serious
+     - A per-rebuild register, set by the counted lane flags and clear while
+       no rebuild runs and in a core reset, not in a ring reset, raises one
+       event when the rebuild's last beat is taken.
+     - ``saturation``: clear during the next rebuild, core reset, ring
+       reset
+   * - ER2
+     - Inv.re = −32,768 and one term of 2,047 × 1 LSB truncate to −32,769
+       and round up to −32,768 exactly. The clamp select fires, but the
+       entry is not saturated.
+     - serious
+     - The flag is defined on the rounded value before the clamp and built
+       from it.
+     - ``cases`` (exact_low, tie_low, tie_high against the model);
+       ``saturation``: exact limits and ties
+   * - ER3
+     - a = 11 with a one-lane last group. Busy falls one clk after the last
+       beat and bit 3 a few ring cycles later, so a read in between gives
+       busy 0 and saturated 0.
+     - minor
+     - The specification says bit 3 is final 12 ring cycles after busy is
+       seen low, and the firmware reads STATUS again then.
+     - bit 3 compared 12 ring cycles after each event in every run
+   * - ER4
+     - The 1.0 netlist keeps register names only, so each flag is rebuilt
+       from the accumulator registers, about 70 cells a lane.
+     - minor
+     - Estimate raised to 370 cells and 300 nets, targets 750 and 1,500.
+     - sign-off goals ``cells_added``, ``nets_rerouted`` (r16)
+   * - ER5
+     - a = 11 leaves lane 4's flag at 1, and the next rebuild has a = 2 and
+       never issues lane 4. ORed before qualification, the stale flag
+       counts in every group.
+     - minor
+     - Each lane's flag is ANDed with its own tag before the OR.
+     - ``saturation``: idle lanes
+   * - ER6
+     - A rebuild that sent a saturated entry has its last beat taken at
+       E + 1 of a core reset. The request rises at E + 2 and is cleared at
+       E + 5, a pulse of about 3 ns that a 10 ns ring clock samples only
+       sometimes, while the text promised both the event and its loss.
+     - serious
+     - The specification gives the window: a last beat at E − 20 or earlier
+       sets the bit, one after E + 2 belongs to an aborted rebuild, and in
+       between the order is free.
+     - ``saturation``: core reset (aborted rebuilds, last beat at E − 20);
+       ``core_reset``
+   * - ER7
+     - The added register's sibling was described as the nearest by name
+       on the same clock. On a slot's clock gate, ``rebuild_saturated``
+       would miss results and never clear.
+     - serious
+     - The sibling is taken on the added register's own clock net of the
+       1.1 netlist, behind the same gate or on the root (``skid_valid`` on
+       the root for ``rebuild_saturated``). The equivalence check compares
+       each register's clock source.
+     - sign-off ``equiv`` (r16), gate-level bench runs
+   * - ER8
+     - A last beat just before or during a ring reset: the text did not say
+       whether the core keeps a raised request.
+     - minor
+     - The core drops pending events and requests while it sees the ring in
+       reset, and the reset clears the bit. The specification gives the
+       4-cycle window after release where the order is free.
+     - ``saturation``: ring reset; ``ring_reset``
+   * - ER9
+     - The lane flags were only checked in their columns after being placed
+       at the mean of their connections.
+     - minor
+     - An added register starts on its sibling's place, inside the lane's
+       column, and the ECO stage fails when a column register is outside.
+     - ECO stage column check and ``check-columns`` (r16): 4,125 registers
+   * - ER10
+     - The flag does not need bits 10 to 0: rounding decides only at 32,767
+       and −32,769, which are odd, so the round-up is bit 11 alone.
+     - minor
+     - The flag is written on bits 39 to 11. The copied gates fell from 475
+       to 408 and the loaded accumulator nets from 454 leaves to 344.
+     - ``cases``, ``saturation``: lanes; sign-off ``equiv`` and ``rtl``
+   * - ER11
+     - A strobe one edge after the last beat leaves busy low for one clk
+       cycle, which the ring may never see, so the firmware has no trigger
+       for its second read.
+     - minor
+     - The specification says that bit 3 gathers every rebuild since the
+       last clear, and that a controller reading it for each rebuild waits
+       for that read before the next strobe.
+     - ``workload`` (back-to-back rebuilds, bit 3 compared)
+   * - ER12
+     - The new crossing bits, the chain list with the inversions of the
+       added QN outputs, and the 1.0 clock leaves that lose their wires
+       were not covered by the plan.
+     - minor
+     - Crossings are bounded by clock in the constraints. The chain list is
+       traced again from the final netlist. The clock report and the
+       sign-off clock checks are run on the 1.1 layout.
+     - sign-off ``crossings``, ``constrained``, ``clocks``; scan shift
+       and clock report (r16)
+   * - ER13
+     - The plan said the 64 beats of a tone arrive well inside the fastest
+       tone, but at five lanes an a = 16 tone takes 52 cycles.
+     - minor
+     - Corrected: the input stream sets a floor of 2,048 cycles a rebuild.
+     - ``sweep``

@@ -7,9 +7,50 @@ macro with the same views, and a flat top can take its cells instead. These
 notes give what the top needs beyond doc/interface.rst, which describes the
 ports and the ring registers.
 
-Figures are taken from the run records in runs/ and name their run. The
-layout that is handed off is that of release 1.0, signed off in run r13,
-whose views were read back in the same run.
+Figures are taken from the run records in runs/ and name their run. Two
+releases are handed off: release 1.0, signed off in run r13, and release
+1.1, the same layout with the saturation event added by an ECO, signed off
+in run r16. The sections after the next describe 1.0, and hold for 1.1
+except where the next section says otherwise.
+
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS bit 3, ``saturated`` (doc/interface.rst,
+"Saturation event"). The firmware reads STATUS again 12 ``ring_clk`` cycles
+after it sees busy low, and a controller that wants bit 3 for each rebuild
+must read it before it strobes the next one. Nothing else changes at the
+ports.
+
+* Ports and pins. No port, pin, layer or position changes. The 1.1
+  abstract is the 1.0 one pin for pin, and the same size
+  (``eco/compare_abstract.py`` in ``make release-1.1-handoff``, run r16).
+  A top built for 1.0 takes the 1.1 abstract unchanged.
+* Layout. The 1.0 cells keep their places and masters. The ECO added 457
+  cells in free sites, 14 of them flip-flops (run r16), and rerouted 1,082
+  nets. The GDS and the views come from ``build/trogon_psw_1_1/views``.
+* Timing models. The 1.1 models are new files and must replace the 1.0
+  ones. Their clock tree paths differ from 1.0 by under 0.1 ps on ``clk``
+  and by 1.3 ps on ``ring_clk`` at SS (maximum path 351.29 and 55.76 ps
+  at the first index), and the models agree with the flat netlist within
+  0.65 ps at every corner (read-back, r16).
+* Input hold. The SDC views of 1.1 take a different port register as the
+  reference of the ``clk`` budgets, so the flat read-back with undriven
+  inputs now gives −23.59 ps at SS, −18.04 ps at TT and −14.43 ps at FF at
+  ``u_row_buffer/input_data[20]``, where 1.0 gave −11.00, −8.68 and
+  −6.96 ps. With the ``BUFx2_ASAP7_75t_R`` driver of the port budgets the
+  block meets hold by 9.1 ps (sign-off, r16), so a top that drives the
+  inputs no earlier than that driver still meets it.
+* Scan chains. The 14 flip-flops join the chains of their own clock next to
+  a register of the same clock leaf, so chains 0 to 6 hold 1,207 to 1,209
+  flip-flops and chain 7 holds 129 (1.0: 1,206 to 1,207 and 125). The chain
+  list of 1.1 gives the new order and inversions.
+* Power and drop. 71.4 mW on the workload and 4.41 mV of drop (run r16),
+  as in 1.0.
+* Slice placement. The five lane flags ``result_saturated`` are lane
+  registers of the column assignment, so the hand-off script places and
+  checks them in their lane's column with the rest (4,125 registers at the
+  block).
 
 Hand-off views
 --------------
