@@ -160,7 +160,7 @@ release-1.1-mutant-proofs: $(foreach number,$(ECO_PROOF_NUMBERS),$(ECO_PROOF_DIR
 	@echo "1.1 mutant proofs: $(ECO_PROOF_NUMBERS) proved equal to the 1.1 RTL"
 
 release-1.1-mutant-proof-fails: $(foreach entry,$(ECO_PROOF_KILLED),$(ECO_PROOF_DIR)/m$(firstword $(subst :, ,$(entry)))/refuted)
-	@echo "1.1 mutant proofs: $(ECO_PROOF_KILLED) refuted, as it must be"
+	@echo "1.1 mutant proofs: $(foreach entry,$(ECO_PROOF_KILLED),$(firstword $(subst :, ,$(entry)))) refuted, as it must be"
 
 $(ECO_PROOF_DIR)/boxes.v: tests/mutant_proofs/boxes.v
 	@mkdir -p $(@D)
