@@ -24,17 +24,24 @@ r11    482a4ba   sign-off at FF, XOR2
 r12    f27b082   r08 views read back
 r13    3db32e4   SIGNOFF PASS, release  +36.1            0          +9.9      91          0      51,508    13,519
 r14    3db32e4   release bars, PASS
+r15    §         1.1 ECO, GDS, views    +35.8            0          +9.1                  0      51,965    13,561
+r16    a223fbd   SIGNOFF PASS, 1.0+1.1  +35.8 (1.1)      0          +9.1                  0      51,965    13,561
+r17    a223fbd   1.1 release bars PASS
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
 ‡ Working trees of the flow between 84adc2c and d0fe6d2; each change that held is committed and named in the
 record.
+§ Working tree of the ECO from 85f1556 to 0733fa1; its last layout is the one that r16 rebuilt.
 
 Records: r01_first_placement.rst, r02_lane_count.rst, r03_mutant_read.rst,
 r04_placement_five_lanes.rst, r05_mutant_survivors.rst, r06_core_reset_copy.rst, r07_back_end.rst,
 r08_whole_signoff.rst, r09_closure.rst, r10_mutant_proofs.rst, r11_fast_corner_arcs.rst, r12_views.rst,
-r13_release_signoff.rst, r14_release_bars.rst.
+r13_release_signoff.rst, r14_release_bars.rst, r15_eco_release_1_1.rst, r16_release_1_1_signoff.rst,
+r17_release_1_1_bars.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
-and holds the figures that later whole runs are held to. runs/excerpts/ keeps
+for 1.0 (rows ``trogon_psw``) and by the same run of
+``signoff/trogon_psw_1_1.toml`` for 1.1 (rows ``trogon_psw_1_1``), and holds
+the figures that later whole runs are held to. runs/excerpts/ keeps
 the closing lines of the sign-off reports.

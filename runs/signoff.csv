@@ -13,3 +13,17 @@ trogon_psw,setup_slack_ns,0.036108
 trogon_psw,synth_cells,42590
 trogon_psw,timed_endpoints,35827
 trogon_psw,wire_length_um,636739
+trogon_psw_1_1,bench_rebuild_cycles,4286
+trogon_psw_1_1,cell_area_um2,7858.17
+trogon_psw_1_1,core_area_um2,24523.6
+trogon_psw_1_1,die_area_um2,25373.9
+trogon_psw_1_1,excepted_endpoints,230
+trogon_psw_1_1,exceptions,20
+trogon_psw_1_1,hold_slack_ns,0.009086
+trogon_psw_1_1,max_delays_ns,10.9435
+trogon_psw_1_1,period_ns,0.9435
+trogon_psw_1_1,power_mw,71.4164
+trogon_psw_1_1,setup_slack_ns,0.035775
+trogon_psw_1_1,synth_cells,42715
+trogon_psw_1_1,timed_endpoints,35886
+trogon_psw_1_1,wire_length_um,641621
