@@ -24,7 +24,7 @@ Release 1.0
 
 The closing lines (runs/excerpts/r16_signoff_1_0.txt)::
 
-    PASS  mutants      2 of 2 items passed
+    PASS  mutants      2 of 2 items passed, 1771 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS trogon_psw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     own checks passed on 6_final
@@ -39,9 +39,9 @@ Release 1.1
 
 The closing lines (runs/excerpts/r16_signoff_1_1.txt)::
 
-    PASS  frozen       7 of 7 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  mutants      2 of 2 items passed
+    PASS  frozen       7 of 7 items passed, 431 s
+    PASS  gatesim      24 of 24 items passed, 1599 s
+    PASS  mutants      2 of 2 items passed, 1792 s
     PASS  goals        4 of 4 items passed, 0 s
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS trogon_psw_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
