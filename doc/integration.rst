@@ -33,10 +33,10 @@ ports.
   ones. Their clock tree paths differ from 1.0 by under 0.1 ps on ``clk``
   and by 1.3 ps on ``ring_clk`` at SS (maximum path 351.29 and 55.76 ps
   at the first index), and the models agree with the flat netlist within
-  0.65 ps at every corner (read-back, r16).
+  0.66 ps at every corner (read-back, r16).
 * Input hold. The SDC views of 1.1 take a different port register as the
   reference of the ``clk`` budgets, so the flat read-back with undriven
-  inputs now gives −23.59 ps at SS, −18.04 ps at TT and −14.43 ps at FF at
+  inputs now gives −23.59 ps at SS, −18.04 ps at TT and −14.44 ps at FF at
   ``u_row_buffer/input_data[20]``, where 1.0 gave −11.00, −8.68 and
   −6.96 ps. With the ``BUFx2_ASAP7_75t_R`` driver of the port budgets the
   block meets hold by 9.1 ps (sign-off, r16), so a top that drives the

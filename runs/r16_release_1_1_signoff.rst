@@ -88,7 +88,7 @@ Own scripts, clock report, hand-off and proofs of 1.1
     PASS columns: 4125 registers in 5 lane and 4 slot columns (2845 lane, 256 output, 1024 row_buffer) inside their columns (6_final.def)
     PASS utilization: 51.95% (target 52%) in 2_floorplan.def
     PASS clock clk at SS: insertion 393.3 ps mean over 8464 registers (275.2 to 420.0), port registers 587 with mean 385.6 ps and skew 15.6 ps (limit 47.2)
-    PASS readback model SS: 396 pins alike in abstract and model and routed clean; 376 ports agree with the flat netlist within 0.65 ps (limit 2.0 ps)
+    PASS readback model SS: 396 pins alike in abstract and model and routed clean; 376 ports agree with the flat netlist within 0.66 ps (limit 2.0 ps)
     PASS readback gds: top trogon_psw, 315.36 x 80.46 um as the abstract, 44 layers, macro cells fakeram_256x64 (8, empty)
     PASS slice placement: 4125 registers of 1 copy inside their columns, 0 placed (6_final.odb)
     PASS abstract: 398 pins of build/trogon_psw_1_1/views/trogon_psw.lef against 398 of build/trogon_psw/views/trogon_psw.lef
@@ -99,7 +99,7 @@ The columns check read the placed 1.0 DEF as well, with 4,120 registers
 inside. The utilization is that of the 1.0 floorplan, which the ECO starts
 from. The slice-placement script's failing cases and the abstract
 comparison on a copy with one pin moved failed as they must. The flat
-read-back's input hold with undriven inputs, −23.59, −18.04 and −14.43 ps at
+read-back's input hold with undriven inputs, −23.59, −18.04 and −14.44 ps at
 SS, TT and FF, is in doc/integration.rst.
 
 Not run: the second draw of the mutation check that found the open survivor
