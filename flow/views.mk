@@ -6,7 +6,8 @@ VIEWS := $(RESULTS_DIR)/views
 VIEW_PARTS := $(RESULTS_DIR)/view_parts
 VIEW_CORNERS := SS TT FF
 view_sdc = $(VIEW_PARTS)/constraints/$(notdir $(1))
-view_env = VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS) VIEW_PARTS=$(VIEW_PARTS)
+view_env = VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS) VIEW_PARTS=$(VIEW_PARTS) \
+  $(if $(VIEW_REFERENCES),VIEW_REFERENCES=$(VIEW_REFERENCES))
 # The slice placement script goes with the views once it exists.
 VIEW_SCRIPTS := $(patsubst scripts/%,$(VIEWS)/%,$(wildcard scripts/slice_placement.tcl))
 
@@ -21,7 +22,7 @@ $(VIEW_PARTS)/constraints/%.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # MODELS AND PARASITICS
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(VIEW_SOURCE)/6_final.odb flow/views.tcl \
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(VIEW_SOURCE)/6_final.odb flow/views.tcl $(VIEW_REFERENCES) \
     $(LAYOUT_COMMON)) $(call view_sdc,$(FUNC_SDC)) $(call view_sdc,$(SHIFT_SDC))
 	@mkdir -p $(LOGS) $(VIEWS)
 	VIEW_CORNER=$* $(view_env) FUNC_SDC=$(call view_sdc,$(FUNC_SDC)) SHIFT_SDC=$(call view_sdc,$(SHIFT_SDC)) \

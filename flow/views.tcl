@@ -36,10 +36,35 @@ proc write_view_sdc {mode path} {
   set stream [open $path.full]
   set lines [split [read -nonewline $stream] \n]
   close $stream
+  # VIEW_REFERENCES names a file with the register of each clock that port budgets count from, so that a
+  # release keeps the reference of an earlier one. Otherwise it is the register at this layout's mean arrival.
+  set references {}
+  set replaced {}
+  if {[info exists ::env(VIEW_REFERENCES)]} {
+    set stream [open $::env(VIEW_REFERENCES)]
+    set references [join [lsearch -all -inline -not -regexp [split [read $stream] \n] {^\s*#}]]
+    close $stream
+    dict for {clock pin} $references {
+      if {[get_pins -quiet $pin] eq ""} {
+        error "reference pin $pin of $clock is not in the design"
+      }
+    }
+  }
   set stream [open $path w]
   foreach line $lines {
-    if {![regexp {\[get_ports \{(\S+)\}\]$} $line -> port] || $port ni $supplies} {
-      puts $stream $line
+    if {[regexp {\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $supplies} {
+      continue
+    }
+    if {[regexp {\-clock \[get_clocks \{(\w+)\}\]} $line -> clock] && [dict exists $references $clock]
+        && [regexp -indices {\-reference_pin \[get_pins \{[^\}]*\}\]} $line range]} {
+      set line [string replace $line {*}$range "-reference_pin \[get_pins \{[dict get $references $clock]\}\]"]
+      dict incr replaced $clock
+    }
+    puts $stream $line
+  }
+  dict for {clock pin} $references {
+    if {![dict exists $replaced $clock]} {
+      error "no port budget of $clock has a reference pin"
     }
   }
   close $stream
