@@ -451,3 +451,181 @@ that.
 
 The plan estimated about 370 cells and 300 rerouted nets. The figures of
 the ECO are in run r15.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the routed 1.1 layout, so that a later
+change of function or a timing fix can be made in the metal layers alone
+once the chip's base layers are taped out. The function is that of 1.1. It
+is built as an ECO on the routed 1.1 database, so 1.0 and 1.1 stay buildable
+and signed off as they are.
+
+Base and metal layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The base is every layer up to M1 and V0: the cells as drawn, their M1 pins,
+the taps and the fill. A metal-only change may change V1, M2 to M7 and the
+vias between them. M1, M8, M9 and the vias from M7 up (V7, V8) carry the
+cells and the grid and stay as they are. The fill stays too, so a spare must
+be usable where it stands, with no cell moved to make room for it.
+
+Islands
+~~~~~~~
+
+Spares come in islands of one fixed mix, all RVT like the rest of the block:
+
+=================================  =====  =====================================
+cell                               count  for
+=================================  =====  =====================================
+``INVx1_ASAP7_75t_R``              2      polarity, a second load
+``BUFx2_ASAP7_75t_R``              2      buffering
+``NAND2x1_ASAP7_75t_R``            2      a term added to or taken from a
+                                          condition, an inverter
+``NOR2x1_ASAP7_75t_R``             2      the same, an inverter
+``AOI22x1_ASAP7_75t_R``            1      a 2:1 select, an and-or term
+``OAI22x1_ASAP7_75t_R``            1      the same in the other polarity
+``XOR2x1_ASAP7_75t_R``             1      a compare, a bit inverted under
+                                          control
+``HB1xp67_ASAP7_75t_R``            1      hold on a new connection
+``SDFHx1_ASAP7_75t_R``             1 or 2 a pipeline stage, a sticky bit
+``TIELOx1_ASAP7_75t_R``            1      every spare input
+``TIEHIx1_ASAP7_75t_R``            1      a constant for a fix
+=================================  =====  =====================================
+
+A spare is named ``spare_<island>_<cell>`` (``spare_12_nand_0``,
+``spare_3_dff_1``, ``spare_12_tie_low``). Every logic spare input and every
+spare flip-flop's D is on the island's tie-low net ``spare_<island>_low``,
+and every logic output and the tie-high output are left open, so a spare
+never switches. The logic spares, the ties and the tie nets have
+``dont_touch``. The spare flip-flops have none, because a ``dont_touch``
+flip-flop stops the tree builder in any later repair of the tree (SR10).
+The 1.1 database carries ``dont_touch`` on every 1.0 cell from its own
+repair, and the 1.2 ECO clears it there for the same reason.
+
+Clocks of the spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flip-flop is of use only on the clock that a fix at its site needs.
+Equivalence compares each register's clock source, and a clock pin moved
+in metal is no longer balanced. So each spare flip-flop hangs on a chosen
+leaf, not on the nearest one (SR2):
+
+* Islands south of the macro row, in a lane column, take that lane's gated
+  clock for their first flip-flop.
+* Islands at the sequencer's issue state, the packer's control and the core
+  configuration take an ungated ``clk`` leaf. The packer's control island
+  lies in lane column 2, so its second flip-flop is on lane 2's gate.
+* The islands of the west strip take ``ring_clk``. The ring node's island
+  has two ``ring_clk`` flip-flops side by side, one after the other in the
+  chain, so that a new synchronizer pair can be made (SR1). Release 1.1
+  needed four ``ring_clk`` flip-flops, and the west islands hold five.
+* Other islands take the commonest clock source of the scan flip-flops
+  within 12 um, and a second flip-flop on the next one where it has a fifth
+  of them or more.
+
+Of the leaves of the chosen source, a spare takes one with a sink within
+12 um, and enters its chain just ahead of that sink, with SE on the sink's
+``scan_en`` branch. Synchronizer stages are never taken as that sink, so
+no pair is split. Where several leaves are near, the spare takes the one
+whose chain is shortest, so that the seven ``clk`` chains stay within the
+floorplan check's spread of 2 (SR3). Scan then tests every spare
+flip-flop, and a later fix rewires only its data and output.
+
+Where the islands go
+~~~~~~~~~~~~~~~~~~~~
+
+* A base grid of 10 columns by 3 rows, at 31.32 × 26.10 um, covers the core.
+  Its points in the macro row move to the centre of the nearest channel
+  between macro pairs, and points that meet there are taken once. A point
+  within 5 um of a slot-column or lane-column edge moves 5 um into one
+  column (SR7), the two rows of a channel to either side of its edge.
+* Five functional sites get an island at the mean of their registers, and
+  replace any grid point within 12 um: the ring node, the core
+  configuration, the sequencer's issue state between macro pairs 0 and 1,
+  the packer's control in the south band and the crossbar's select logic.
+  A site inside a macro row moves into the nearest channel.
+* The grid leaves two kinds of places out of reach: the strip under each
+  macro row, between grid points, and the hold-buffer bands beside the
+  macros. While a standard cell is farther than 27 um from every island
+  point, an island is added at the mean of the uncovered cells within 27 um
+  of the farthest one. The reach is a diamond, which holds that mean, so
+  the farthest cell is then in reach. The 3 um left to the 30 um limit is
+  for an island's own size.
+* Each island's cells go into the free sites nearest its point, inside the
+  lane column and the slot column that hold the point, with every 1.1 cell
+  locked. The macros, their halos and the hold-buffer bands are taken as
+  full, and are blocked hard while the spares are legalized, since the
+  floorplan's soft blockage over the bands keeps only global placement out
+  (SR5).
+
+The project's spare check then finds every standard cell within 30 um
+(Manhattan, cell centre to island centre) of an island of the full mix and
+at least two islands in each lane column and each slot column.
+
+Reach as delay
+~~~~~~~~~~~~~~
+
+The islands serve control fixes and paths with slack to spare. A spare
+30 um away costs 40 to 60 ps at SS, an x1 gate into about 5 fF of wire and
+pin with the detour loading the original driver. That is more than the
+block's worst setup slack of +35.8 ps (run r16). A fix on a path with less
+than about 60 ps of slack needs a spare within about 10 um, which the lane
+column islands give for the lanes' rounding and flag logic but not for
+every multiplier stage (SR8).
+
+Estimate
+~~~~~~~~
+
+About 40 islands of 15 cells, with about 20 second flip-flops and the
+``ring_clk`` pair, are about 625 cells, 1.2% of 1.1's 51,965 cells and about
+0.8% of its cell area. The spare inputs need one tie net an island, the
+spare flip-flops add one sink to each of about 60 leaf nets, and stitching
+them changes about 120 chain links. The router also moves neighbours, so
+about 800 nets are rerouted. Hold repair on the new chain links adds perhaps
+30 buffers. No functional signal net gains a load, so setup and hold stay
+within a picosecond or two of 1.1, and a leaf moves by well under a
+picosecond for one flip-flop clock pin. The figures of the ECO are in run
+r18.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``eco/spare_eco.tcl``, with its settings in ``eco/spare_settings.tcl``,
+starts from the routed 1.1 database before fill
+(``build/trogon_psw_1_1/6_6_eco.odb``). It plans the island points, creates
+the islands, places them, ties the inputs, connects the spare clocks and
+stitches the spare flip-flops, routes the touched nets incrementally,
+repairs on extracted parasitics at SS and FF in both modes with every 1.1
+cell and every spare ``dont_touch``, and checks that no 1.1 cell moved,
+changed or went away, that no spare lies in a keep-out and that every column
+register is in its column. The 1.0 finishing script fills it and the 1.0
+scripts write the GDS and the views. The views count the port budgets from
+the registers that the 1.0 views named (``eco/view_references.tcl``), so
+the budgets of every release share one reference. The spare list
+(``trogon_psw_spares.txt``) is a hand-off view.
+
+The 1.2 bench is the 1.1 bench with one more run (``eco/tb_1_2.patch``). It
+answers a survivor of a second mutation draw in 1.0 logic, which no release
+bench kills.
+
+A later metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+* It takes spares from the island nearest the logic it changes, within
+  about 10 um where the path has less than 60 ps of slack.
+* A NAND2 used as an inverter takes the island's tie-high on its other
+  input, and a NOR2 used so keeps its tie-low (SR4). Every tie connection
+  that a used spare leaves is cut.
+* A spare flip-flop is used only on its own leaf, which the spare list
+  gives. A fix that makes it a lane, row-buffer or output register takes it
+  from that register's column.
+* A spare flip-flop brought into use takes its RTL register's name, so that
+  the column check and the slice-placement script judge it. A register that
+  it replaces takes the spare's name, its D goes to the tie-low and it keeps
+  only its scan link (SR9).
+* The router may change only V1 to M7. Sign-off of the fix holds the base
+  layers, ports, pins and outline to 1.2 and compares the wires of M1, M8,
+  M9, V7 and V8, which ``base_layers`` alone does not (SR6).
+
+The rehearsal of such a fix is run r19.
