@@ -1,0 +1,186 @@
+source flow/settings.tcl
+
+foreach name {SPARE_DB SPOIL SPOIL_DB} {
+  if {![info exists env($name)] || $env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+read_db $env(SPARE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Cells and nets of the layout carry dont_touch, which forbids any change of their pins, so it is lifted
+# for the move.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set kept [lmap item [list $inst $old $net] { expr {$item ne "NULL" && [$item isDoNotTouch]} }]
+  foreach item [list $inst $old $net] {
+    if {$item ne "NULL"} {
+      $item setDoNotTouch 0
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach item [list $inst $old $net] flag $kept {
+    if {$item ne "NULL"} {
+      $item setDoNotTouch $flag
+    }
+  }
+}
+
+set islands {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_(\w+)$} [plain [$inst getName]] -> island cell]} {
+    dict set islands [scan $island %d] $cell $inst
+  }
+}
+if {![dict size $islands]} {
+  error "no spare cells in $env(SPARE_DB)"
+}
+
+proc island_centre {cells} {
+  set boxes [lmap inst [dict values $cells] { $inst getBBox }]
+  set lx [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set ux [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]
+}
+
+switch $env(SPOIL) {
+  island {
+    # ISLAND REMOVED
+    # The island taken is the one whose loss leaves a cell farthest from the next island. Its flip-flops are
+    # cut out of their chains, so that only the missing island is at fault.
+    set numbers [dict keys $islands]
+    set centres [lmap island $numbers { island_centre [dict get $islands $island] }]
+    set loss {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set skipped [expr {[$master isBlock] || [$master getType] ne "CORE"}]
+      foreach pattern $physical_cells {
+        incr skipped [string match $pattern [$master getName]]
+      }
+      if {$skipped || [string match spare_* [plain [$inst getName]]]} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set first Inf
+      set second Inf
+      set nearest ""
+      foreach point $centres island $numbers {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$distance < $first} {
+          set second $first
+          set first $distance
+          set nearest $island
+        } elseif {$distance < $second} {
+          set second $distance
+        }
+      }
+      if {![dict exists $loss $nearest] || [lindex [dict get $loss $nearest] 0] < $second} {
+        dict set loss $nearest [list $second $inst]
+      }
+    }
+    set victim [lindex [lsort -real -decreasing -stride 2 -index {1 0} $loss] 0]
+    lassign [dict get $loss $victim] distance inst
+    puts [format "removing island %d: %s is then %.2f um from the next island" $victim [plain [$inst getName]] \
+      [expr {$distance / $dbu}]]
+
+    set cells [dict get $islands $victim]
+    foreach cell {dff_0 dff_1} {
+      if {![dict exists $cells $cell]} {
+        continue
+      }
+      set flop [dict get $cells $cell]
+      set scan_in [[$flop findITerm SI] getNet]
+      set scan_out [[$flop findITerm QN] getNet]
+      if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        continue
+      }
+      foreach iterm [$scan_out getITerms] {
+        if {[$iterm getInst] ne $flop} {
+          move_pin $iterm $scan_in
+        }
+      }
+      foreach bterm [$scan_out getBTerms] {
+        $bterm disconnect
+        $bterm connect $scan_in
+      }
+    }
+    set nets {}
+    dict for {cell inst} $cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          $net setDoNotTouch 0
+          dict set nets $net 1
+        }
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+    foreach net [dict keys $nets] {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  load {
+    # OUTPUT LOADED
+    # An input of the functional cell nearest to the first island's inverter is moved onto that inverter's
+    # output, as a metal fix would connect it.
+    set island [lindex [lsort -integer [dict keys $islands]] 0]
+    set spare [dict get $islands $island inv_0]
+    lassign [centre $spare] sx sy
+    set best Inf
+    set load ""
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]
+          || [string match spare_* [plain [$inst getName]]]} {
+        continue
+      }
+      set iterm [$inst findITerm A]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$distance < $best} {
+        set best $distance
+        set load $iterm
+      }
+    }
+    if {$load eq ""} {
+      error "no functional cell with an input A"
+    }
+    set output [$spare findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block spare_${island}_inv_0_y]
+      move_pin $output $net
+    }
+    puts [format "loading spare_%d_inv_0/Y with %s/A, %.2f um away" $island [plain [[$load getInst] getName]] \
+      [expr {$best / $dbu}]]
+    move_pin $load $net
+  }
+  default {
+    error "SPOIL must be island or load, not $env(SPOIL)"
+  }
+}
+
+file mkdir [file dirname $env(SPOIL_DB)]
+write_db $env(SPOIL_DB)

@@ -1,0 +1,38 @@
+# SPARE CELLS
+# The spare check and the spare list read the 1.2 database. None of the targets builds it, so a missing
+# database fails the check instead of starting the ECO.
+SPARE_RESULTS ?= build/$(DESIGN)_1_2
+SPARE_DB ?= $(SPARE_RESULTS)/6_final.odb
+SPARE_WORK ?= build/spares_work
+SPARE_LIST ?= $(SPARE_RESULTS)/views/$(DESIGN)_spares.txt
+# A database is only read and measured, so four threads are ample beside the flow's own runs.
+spare-check spare-check-fails spare-list: FLOW_THREADS = 4
+
+.PHONY: spare-check spare-check-fails spare-list
+
+spare-check:
+	@mkdir -p $(SPARE_WORK)
+	SPARE_DB=$(SPARE_DB) $(call run_layout,scripts/check_spares.tcl) 2>&1 | tee $(SPARE_WORK)/check_spares.log
+
+# $(1) kind of spoil, $(2) name of the spoiled copy, $(3) expected FAIL line
+define spare_check_fails
+	SPARE_DB=$(SPARE_DB) SPOIL=$(1) SPOIL_DB=$(SPARE_WORK)/$(2).odb $(call run_layout,scripts/spoil_spares.tcl) \
+	  > $(SPARE_WORK)/spoil_$(2).log 2>&1 || { tail -5 $(SPARE_WORK)/spoil_$(2).log; exit 1; }
+	grep -E '^(removing|loading) ' $(SPARE_WORK)/spoil_$(2).log
+	if SPARE_DB=$(SPARE_WORK)/$(2).odb $(call run_layout,scripts/check_spares.tcl) \
+	    > $(SPARE_WORK)/check_$(2).log 2>&1; then \
+	  grep -E '^(PASS|FAIL) ' $(SPARE_WORK)/check_$(2).log; echo "spare check passed on $(2).odb"; exit 1; \
+	fi
+	grep -E '^FAIL $(3)' $(SPARE_WORK)/check_$(2).log
+endef
+
+# The check must fail on a copy with one island removed, and on one with a spare output loaded.
+spare-check-fails:
+	@mkdir -p $(SPARE_WORK)
+	$(call spare_check_fails,island,island_removed,reach:)
+	$(call spare_check_fails,load,output_loaded,outputs:)
+
+spare-list:
+	@mkdir -p $(SPARE_WORK)
+	SPARE_DB=$(SPARE_DB) SPARE_LIST=$(SPARE_LIST) $(call run_layout,scripts/spare_list.tcl) 2>&1 \
+	  | tee $(SPARE_WORK)/spare_list.log
