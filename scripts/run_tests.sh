@@ -45,6 +45,10 @@ step release-1.1-source make release-1.1-source
 step model-1.1 python3 build/release_1_1/model/test_model.py
 step model-1.1-fault python3 build/release_1_1/model/test_model.py --fault round_half_up
 
+# RELEASE 1.2 SOURCES AND STROBE PHASE
+step release-1.2-source make release-1.2-source
+step strobe-phase-1.2 make release-1.2-strobe-phase
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 
@@ -55,12 +59,19 @@ signoff run signoff/trogon_psw_1_1.toml --only lock,design,bench,coverage,mutant
     --out build/signoff/ci_function_1_1 > "$logs/function-1.1.log" 2>&1 &
 function_1_1_job=$!
 
+# The 1.2 bench runs on the RTL beside them. Its RTL is that of 1.1, whose coverage and mutants run above.
+signoff run signoff/trogon_psw_1_2.toml --only lock,design,bench -j 4 \
+    --out build/signoff/ci_function_1_2 > "$logs/function-1.2.log" 2>&1 &
+function_1_2_job=$!
+
 step equivalence make equivalence
 step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.def \
     --out build/signoff/ci_early
 
 wait $function_1_1_job
 record function-1.1 $?
+wait $function_1_2_job
+record function-1.2 $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
