@@ -385,12 +385,16 @@ proc next_flop {net} {
 }
 
 set chain_of {}
+set chain_previous {}
 set chain_length {}
 for {set index 0} {$index <= $scan_chains_core} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
+  set previous ""
   while {[set inst [next_flop $net]] ne ""} {
     dict set chain_of [$inst getName] $index
+    dict set chain_previous [$inst getName] $previous
+    set previous $inst
     incr length
     set net [[$inst findITerm QN] getNet]
   }
@@ -422,37 +426,50 @@ proc lane_of {x} {
   expr {min($::lane_count - 1, int(($x - $::core_lx) / (($::core_ux - $::core_lx) / $::lane_count)))}
 }
 
-# A sibling is a scan flip-flop of the leaf, not a synchronizer stage, whose chain link the spare joins.
+# A sibling is a scan flip-flop of the leaf, not a synchronizer stage, whose chain link the spare joins. The
+# spare's SI takes the net of the sibling's chain predecessor, often a functional output, so the sibling is
+# the one whose predecessor and itself lie nearest the island. Each leaf comes with the distance to its
+# nearest sink, which is the clock wire that the spare adds.
+proc distance_to {inst x y} {
+  lassign [centre $inst] cx cy
+  expr {abs($cx - $x) + abs($cy - $y)}
+}
+
 proc candidates {source x y} {
   set found {}
   dict for {name sinks} $::leaves {
     if {[dict get $::leaf_source $name] ne $source} {
       continue
     }
+    set nearest 1e9
     set best ""
-    set best_distance 1e9
+    set best_cost 1e9
     foreach inst $sinks {
+      set nearest [expr {min($nearest, [distance_to $inst $x $y])}]
       if {[regexp {stage[12]|synchron} [plain [$inst getName]]] || ![dict exists $::chain_of [$inst getName]]} {
         continue
       }
-      lassign [centre $inst] sx sy
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$distance < $best_distance} {
+      set previous [dict get $::chain_previous [$inst getName]]
+      set cost [distance_to $inst $x $y]
+      if {$previous ne ""} {
+        set cost [expr {$cost + [distance_to $previous $x $y]}]
+      }
+      if {$cost < $best_cost} {
         set best $inst
-        set best_distance $distance
+        set best_cost $cost
       }
     }
     if {$best ne ""} {
-      lappend found [list $best_distance $name $best]
+      lappend found [list $nearest $name $best]
     }
   }
   lsort -real -index 0 $found
 }
 
 # FLIP-FLOP CLOCKS BY SITE
-# Each slot {island flop source} gets its clock source by the island's kind. Lane columns take their
-# lane's gate, control islands an ungated leaf, the west strip ring_clk, and others the commonest clock
-# nearby, with a second flip-flop where another clock is common too.
+# Each slot {island flop source} gets its clock source by the island's kind. Islands in the lane band take
+# their lane's gate, control islands an ungated leaf, the west strip ring_clk, and others the commonest
+# clock nearby, with a second flip-flop where another clock is common too.
 set slots {}
 set island 0
 set islands {}
@@ -462,15 +479,22 @@ foreach point $ordered {
   set ring {ring_clk ungated}
   set ungated {clk ungated}
   set lane_gate [list clk "g_lane\[[lane_of $x]\].u_lane/u_lane_gate/u_icg"]
+  # The lane band lies south of the macro row and north of the output rows along the south edge. Only an
+  # island with a leaf of its lane in reach is counted in it.
+  set lane_near [expr {$y < $macro_row_ly && [lindex [candidates $lane_gate $x $y] 0 0] <= $lane_band_reach}]
+  set in_lane_band [expr {$lane_near && $x > $lane_region_lx}]
   switch $kind {
     ring_pair {
       set sources [list $ring $ring]
+    }
+    clk_pair {
+      set sources [list $ungated $ungated]
     }
     ring {
       set sources [list $ring $ungated]
     }
     control {
-      if {$y < $macro_row_ly && $x > $lane_region_lx} {
+      if {$in_lane_band} {
         set sources [list $ungated $lane_gate]
       } else {
         set sources [list $ungated $ungated]
@@ -479,11 +503,13 @@ foreach point $ordered {
     default {
       if {$x <= $lane_region_lx} {
         set sources [list $ring]
-        if {$y < $macro_row_ly} {
+        if {$lane_near} {
           lappend sources $lane_gate
+        } elseif {[lindex $near 0] ne $ring} {
+          lappend sources [lindex $near 0]
         }
       } else {
-        set sources [list [expr {$y < $macro_row_ly ? $lane_gate : [lindex $near 0]}]]
+        set sources [list [expr {$in_lane_band ? $lane_gate : [lindex $near 0]}]]
         foreach {source count} $near {
           if {$source ni $sources && $count >= $second_share * [tcl::mathop::+ {*}[dict values $near]]} {
             lappend sources $source
@@ -494,12 +520,41 @@ foreach point $ordered {
     }
   }
   lappend islands [list $island $x $y $kind $sources]
+  incr island
+}
+
+# The output registers are on ungated clk, so each slot column needs an ungated spare in the south band.
+# Where none is, the southmost island of the column takes one as its second flip-flop.
+set slot_width [expr {($core_ux - $core_lx) / $slot_columns}]
+for {set column 0} {$column < $slot_columns} {incr column} {
+  set southmost ""
+  set found 0
+  foreach entry $islands {
+    lassign $entry index x y kind sources
+    if {$y >= $macro_row_ly || int(($x - $core_lx) / $slot_width) != $column} {
+      continue
+    }
+    if {{clk ungated} in $sources} {
+      set found 1
+    }
+    if {$southmost eq "" || $y < [lindex $islands $southmost 2]} {
+      set southmost $index
+    }
+  }
+  if {!$found && $southmost ne ""} {
+    lassign [lindex $islands $southmost] index x y kind sources
+    lset islands $southmost [list $index $x $y $kind [list [lindex $sources 0] {clk ungated}]]
+    puts "island $index takes an ungated flip-flop for slot column $column"
+  }
+}
+
+foreach entry $islands {
+  lassign $entry island x y kind sources
   set flop 0
   foreach source $sources {
     lappend slots [list $island $flop $source $x $y]
     incr flop
   }
-  incr island
 }
 
 # CHAIN BALANCE
@@ -512,8 +567,19 @@ foreach slot $slots {
   if {![llength $found]} {
     error "island $island has no leaf of $source"
   }
+  # Leaves within reach are the choices. Where they are fewer than three, the nearest leaves up to the
+  # fallback distance join them, so that the chains can still be balanced.
   set near [lmap option $found { expr {[lindex $option 0] <= $leaf_reach ? $option : [continue]} }]
+  if {[llength $near] && [llength $near] < 3} {
+    set near [lrange [lmap option $found { expr {[lindex $option 0] <= $leaf_fallback ? $option : [continue]} }] 0 2]
+  }
   if {![llength $near]} {
+    lassign [lindex $found 0] distance leaf
+    if {$distance > $leaf_fallback} {
+      error "island $island at [format "%.2f %.2f" $x $y]: the nearest leaf of [join $source /] is [format %.1f $distance] um away"
+    }
+    puts [format "island %d flip-flop %d: no leaf of %s within %.0f um, the nearest is %.1f um away" \
+      $island $flop [join $source /] $leaf_reach $distance]
     set near [lrange $found 0 0]
   }
   dict set choices "$island $flop" $near
@@ -523,6 +589,7 @@ proc choice_count {key} {
 }
 set placed_flops {}
 set pair_leaf {}
+set leaf_spares {}
 foreach key [lsort -command {apply {{a b} { expr {[choice_count $a] - [choice_count $b]} }}} [dict keys $choices]] {
   lassign $key island flop
   set options [dict get $choices $key]
@@ -533,16 +600,19 @@ foreach key [lsort -command {apply {{a b} { expr {[choice_count $a] - [choice_co
   foreach option $options {
     lassign $option distance leaf sibling
     set chain [dict get $chain_of [$sibling getName]]
-    set score [expr {[dict get $chain_length $chain] + $distance / 100.0}]
+    # A leaf that already has a spare counts as three flip-flops longer, so that spares spread over leaves.
+    set used [expr {[dict exists $leaf_spares $leaf] && ![dict exists $pair_leaf $island] ? 3 : 0}]
+    set score [expr {[dict get $chain_length $chain] + $used + $distance / 100.0}]
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $leaf $sibling $chain]
     }
   }
   lassign $best score leaf sibling chain
   dict incr chain_length $chain
+  dict incr leaf_spares $leaf
   dict set placed_flops $key [list $leaf $sibling $chain]
   lassign [lindex $islands $island] index x y kind
-  if {$kind eq "ring_pair"} {
+  if {[string match *_pair $kind]} {
     dict set pair_leaf $island $leaf
   }
 }
@@ -649,8 +719,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The keep-outs are taken with a clearance, so that no spare stands at a band's edge.
 foreach box $keepouts {
-  take_box {*}[lmap value $box { expr {round($value * $dbu)} }]
+  lassign $box lx ly ux uy
+  take_box {*}[lmap value [list [expr {$lx - $keepout_clearance}] [expr {$ly - $keepout_clearance}] \
+    [expr {$ux + $keepout_clearance}] [expr {$uy + $keepout_clearance}]] { expr {round($value * $dbu)} }]
 }
 
 # Free sites in a window of the island's size around a point, inside the point's columns.
@@ -689,10 +762,16 @@ proc roomiest_anchor {x y} {
   lrange $best 1 2
 }
 
-# Places the cells side by side in the free run nearest to the point, on rows within the search height.
-proc place_near {cells x y} {
-  global site_rows row_height dbu search_height
-  lassign [lmap value [column_span $x] { expr {round($value * $dbu)} }] span_lx span_ux
+# Places the cells side by side in the free run nearest to the point, inside the search width and height.
+# Where the rows are full the width is doubled twice and the height once.
+proc place_near {cells x y {reach ""}} {
+  global site_rows row_height dbu search_height search_width
+  if {$reach eq ""} {
+    set reach $search_width
+  }
+  lassign [column_span $x] span_lx span_ux
+  set span_lx [expr {round(max($span_lx, $x - $reach) * $dbu)}]
+  set span_ux [expr {round(min($span_ux, $x + $reach) * $dbu)}]
   set width 0
   foreach inst $cells {
     incr width [[$inst getMaster] getWidth]
@@ -703,7 +782,7 @@ proc place_near {cells x y} {
   dict for {name row} $site_rows {
     lassign $row ox oy orient spacing sites
     set dy [expr {abs($oy + $row_height / 2 - $py)}]
-    if {$dy > $search_height * $dbu} {
+    if {$dy > $search_height * min($reach / $search_width, 2) * $dbu} {
       continue
     }
     set count [expr {($width + $spacing - 1) / $spacing}]
@@ -721,6 +800,11 @@ proc place_near {cells x y} {
         set best [list $distance $name $index $count]
       }
     }
+  }
+  if {$best eq "" && $reach < 4 * $search_width} {
+    puts [format "%s: no free run within %.1f um of %.2f %.2f, searched twice as far" \
+      [[lindex $cells 0] getName] $reach $x $y]
+    return [place_near $cells $x $y [expr {2 * $reach}]]
   }
   if {$best eq ""} {
     error "no free run of $width for [[lindex $cells 0] getName] near $x $y"
@@ -796,8 +880,8 @@ foreach entry $islands {
     connect $inst D $low
     connect $inst CLK [$block findNet $leaf]
     connect $inst SE [[$sibling findITerm SE] getNet]
-    # The spare enters its chain just ahead of the sibling. Both flip-flops of a ring pair have the same
-    # sibling, so the pair lies one stage after the other in the chain.
+    # The spare enters its chain just ahead of the sibling. Both flip-flops of a pair have the same sibling,
+    # so the pair lies one stage after the other in the chain.
     connect $inst SI [[$sibling findITerm SI] getNet]
     set output [odb::dbNet_create $block ${prefix}dff_${flop}_scan]
     connect $inst QN $output
@@ -809,7 +893,7 @@ foreach entry $islands {
   # Pairs of flip-flops go first and side by side, then the rest by width, each into the free sites nearest
   # the island's point.
   lassign [roomiest_anchor $x $y] x y
-  set pair [expr {$kind eq "ring_pair" ? [lrange $cells end-1 end] : {}}]
+  set pair [expr {[string match *_pair $kind] ? [lrange $cells end-1 end] : {}}]
   if {[llength $pair]} {
     place_near $pair $x $y
   }
@@ -880,9 +964,20 @@ detailed_route -output_drc $reports/6_6_spares_drc.rpt \
 # REPAIR ON EXTRACTED WIRES
 # The 1.1 cells keep their masters and places, and the spares and tie nets stay as they are, so the repair
 # can only buffer the new chain links and leaf loads.
+# Every net but the spares' chain links is dont_touch too, so that hold repair pads only the new links and
+# not the 1.1 endpoints that it finds narrow.
 set_dont_touch $start_instances
 set_dont_touch [lmap inst [concat $logic_spares $tie_cells $spare_flops] { get_cells [$inst getName] }]
-set_dont_touch [lmap net $tie_nets { get_nets [$net getName] }]
+set links {}
+foreach inst $spare_flops {
+  dict set links [[[$inst findITerm SI] getNet] getName] 1
+  dict set links [[[$inst findITerm QN] getNet] getName] 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $links [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 read_extraction 6_6_spares_routed
 report_scenes 6_6_spares_routed
 set before {}
@@ -907,6 +1002,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A repair cell must take its input from a chain link of a spare or from another repair cell.
+set repair_cells [lmap inst [$block getInsts] {
+  expr {[dict exists $before [$inst getName]] ? [continue] : $inst}
+}]
+set repair_names [lmap inst $repair_cells { $inst getName }]
+foreach inst $repair_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {![dict exists $links [$net getName]] && ($driver eq "" || [$driver getName] ni $repair_names)} {
+      error "repair cell [$inst getName] is on [$net getName], which is no chain link of a spare"
+    }
+  }
+}
+puts "repair: [llength $repair_cells] cells, all on the spares' chain links"
 unroute [dict values $repaired]
 puts "repair: [dict size $repaired] nets to route"
 global_route -end_incremental -congestion_report_file $reports/6_6_eco_congestion.rpt

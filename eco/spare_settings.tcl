@@ -30,9 +30,10 @@ set site_merge_distance 12.0          ;# um
 # name, register pattern, box (um) and kind of the flip-flops' clocks.
 set functional_sites {
   ring_node      {^u_ring_node/}                          {0 0 14 80}      ring_pair
-  core_config    {^u_core_config/}                        {0 0 14 80}      ring
+  core_config    {^u_core_config/}                        {0 0 14 80}      clk_pair
+  crossing       {^u_(ring_node|core_config)/u_\w+_sync[./]} {0 0 14 80}     ring
   issue          {^u_sequencer/}                          {63.6 0 95.1 80} control
-  packer_control {^u_packer/(?!out_data_q|skid_data)}     {0 0 320 36}     control
+  packer_control {^u_packer/(?!out_data_q|skid_data|g_place\[\d+\]\.g_entry)} {0 0 320 36} control
   select         {^u_crossbar/select_}                    {0 0 320 80}     survey
 }
 
@@ -46,4 +47,10 @@ set lane_region_lx 12.0               ;# um, west of this the control strip deci
 set survey_distance 12.0              ;# um
 set second_share 0.2                  ;# a second flip-flop where another clock has this share nearby
 set leaf_reach 12.0                   ;# um from the island to the nearest sink of a candidate leaf
-set search_height 6.0                ;# um above and below an island point
+set leaf_fallback 20.0                ;# um, the farthest leaf taken where none is within reach
+# An island counts in the lane band with a leaf of its lane this near. The spare check asks for 12 um from
+# the island's centre, which legalization moves by a few microns.
+set lane_band_reach 15.0              ;# um
+set search_height 6.0                 ;# um above and below an island point
+set search_width 7.0                  ;# um either side
+set keepout_clearance 1.08            ;# um round the macros, halos and bands
