@@ -70,6 +70,7 @@ set optional_cells {dff_1}
 set classes {inverter buffer nand2 nor2 aoi22 oai22 xor2 hold flip-flop tie-low tie-high}
 set reach_limit 30.0                  ;# um, Manhattan
 set pair_gap 3.0                      ;# um between the boxes of a side-by-side pair
+set lane_reach 12.0                   ;# um from an island to its lane's registers
 
 # SPARE CELLS
 set islands {}
@@ -342,7 +343,8 @@ verdict columns $faults "each of $lane_count lane and $slot_column_count slot co
 
 # CLOCKS
 # A new synchronizer needs two ring_clk flip-flops side by side in one row. Every island of the south band
-# needs a flip-flop on the gated clock of the lane whose column it lies in.
+# that has a register of its lane column's lane within the lane reach needs a flip-flop on that lane's
+# gated clock. Islands farther from the lanes, such as those beside the output rows, need none.
 set faults {}
 set kind_counts {}
 dict for {inst entry} $flops {
@@ -383,10 +385,30 @@ foreach blockage [$block getBlockages] {
 if {$south_top == Inf} {
   lappend faults "no placement blockages, so no south band"
 }
+set lane_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\[(\d+)\]\.u_lane/} [plain [$inst getName]] -> lane] && [[$inst getMaster] isSequential]} {
+    dict lappend lane_registers $lane [centre $inst]
+  }
+}
+proc lane_distance {lane x y} {
+  set best Inf
+  foreach point [dict get $::lane_registers $lane] {
+    lassign $point px py
+    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+  }
+  um $best
+}
 set south_islands 0
+set far_islands {}
 dict for {island cells} $islands {
   lassign [island_centre $island] x y
   if {[um $y] >= $south_top} {
+    continue
+  }
+  if {$lane_count && [dict exists $lane_registers [column_of [um $x] $lane_count]]
+      && [lane_distance [column_of [um $x] $lane_count] $x $y] > $lane_reach} {
+    lappend far_islands $island
     continue
   }
   incr south_islands
@@ -411,7 +433,8 @@ dict for {island cells} $islands {
   }
 }
 verdict clocks $faults [format "ring_clk pairs in islands {%s}, %d south-band islands (y < %.3f um) on\
-  their lane's gate" $pairs $south_islands $south_top]
+  their lane's gate, %d more than %.0f um from their lane's registers {%s}" $pairs $south_islands $south_top \
+  [llength $far_islands] $lane_reach $far_islands]
 
 # TIE NETS
 # The tie-low net of an island feeds every input of its logic spares and the data of its flip-flops, and
