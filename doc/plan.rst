@@ -459,7 +459,9 @@ Release 1.2 adds spare cells to the routed 1.1 layout, so that a later
 change of function or a timing fix can be made in the metal layers alone
 once the chip's base layers are taped out. The function is that of 1.1. It
 is built as an ECO on the routed 1.1 database, so 1.0 and 1.1 stay buildable
-and signed off as they are.
+and signed off as they are. References such as (SR2) are rows of the release
+1.2 review in doc/design_review.rst, not the rows of that name in the second
+review.
 
 Base and metal layers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -500,6 +502,8 @@ and every logic output and the tie-high output are left open, so a spare
 never switches. The logic spares, the ties and the tie nets have
 ``dont_touch``. The spare flip-flops have none, because a ``dont_touch``
 flip-flop stops the tree builder in any later repair of the tree (SR10).
+Neither the netlist nor the DEF carries ``dont_touch``, so a flat top must
+set it again on ``spare_*`` cells, or its tools sweep them as unloaded.
 The 1.1 database carries ``dont_touch`` on every 1.0 cell from its own
 repair, and the 1.2 ECO clears it there for the same reason.
 
@@ -509,28 +513,45 @@ Clocks of the spare flip-flops
 A spare flip-flop is of use only on the clock that a fix at its site needs.
 Equivalence compares each register's clock source, and a clock pin moved
 in metal is no longer balanced. So each spare flip-flop hangs on a chosen
-leaf, not on the nearest one (SR2):
+leaf, not on the nearest one (SR2).
 
-* Islands south of the macro row, in a lane column, take that lane's gated
-  clock for their first flip-flop.
-* Islands at the sequencer's issue state, the packer's control and the core
-  configuration take an ungated ``clk`` leaf. The packer's control island
-  lies in lane column 2, so its second flip-flop is on lane 2's gate.
-* The islands of the west strip take ``ring_clk``. The ring node's island
-  has two ``ring_clk`` flip-flops side by side, one after the other in the
-  chain, so that a new synchronizer pair can be made (SR1). Release 1.1
-  needed four ``ring_clk`` flip-flops, and the west islands hold five.
+* Islands in the lane band take their lane's gated clock for their first
+  flip-flop. The lane band is south of the macro row, where a leaf of the
+  island's lane lies within 15 um. Islands beside the output rows along the
+  south edge are farther from the lanes and take the clocks near them.
+* Islands at the sequencer's issue state and the packer's control take an
+  ungated ``clk`` leaf, and in the lane band a second flip-flop on the lane.
+  The packer's control island is placed at its 24 control registers, not at
+  the assembly entries.
+* The west strip takes ``ring_clk``. The ring node's island has two
+  ``ring_clk`` flip-flops side by side, one after the other in the chain, so
+  that a new synchronizer pair can be made (SR1). The core configuration's
+  island has two ungated ``clk`` flip-flops side by side in the same way,
+  and an island at the synchronizers has one of each. Release 1.1 needed
+  four flip-flops of each clock there.
 * Other islands take the commonest clock source of the scan flip-flops
   within 12 um, and a second flip-flop on the next one where it has a fifth
   of them or more.
+* The output registers are on ungated ``clk``, so each slot column gets an
+  ungated spare in the south band. Where no island has one, the southmost
+  island of the column takes it as its second flip-flop.
 
 Of the leaves of the chosen source, a spare takes one with a sink within
-12 um, and enters its chain just ahead of that sink, with SE on the sink's
-``scan_en`` branch. Synchronizer stages are never taken as that sink, so
-no pair is split. Where several leaves are near, the spare takes the one
-whose chain is shortest, so that the seven ``clk`` chains stay within the
-floorplan check's spread of 2 (SR3). Scan then tests every spare
-flip-flop, and a later fix rewires only its data and output.
+12 um of its island. Where no leaf is that near, it takes the nearest up to
+20 um, and the ECO log names each such spare. A leaf that has a spare
+already counts against another spare, so spares spread over leaves. The
+spare enters its chain just ahead of a sink of the leaf, its sibling, with
+SE on the sibling's ``scan_en`` branch. The spare's SI takes the net of the
+sibling's chain predecessor, often a functional output, so the sibling is
+the sink whose predecessor and itself lie nearest the island.
+Synchronizer stages are never siblings, so no pair is split.
+
+Where several leaves are near, the spare takes the one whose chain is
+shortest, and spares then move between chains while a move shortens a
+longer chain by two or more against another. The stage stops if the seven
+``clk`` chains are left more than 2 apart, which is the floorplan check's
+rule (SR3). Scan then tests every spare flip-flop, and a later fix rewires
+only its data and output.
 
 Where the islands go
 ~~~~~~~~~~~~~~~~~~~~
@@ -540,24 +561,27 @@ Where the islands go
   between macro pairs, and points that meet there are taken once. A point
   within 5 um of a slot-column or lane-column edge moves 5 um into one
   column (SR7), the two rows of a channel to either side of its edge.
-* Five functional sites get an island at the mean of their registers, and
+* Six functional sites get an island at the mean of their registers, and
   replace any grid point within 12 um: the ring node, the core
-  configuration, the sequencer's issue state between macro pairs 0 and 1,
-  the packer's control in the south band and the crossbar's select logic.
-  A site inside a macro row moves into the nearest channel.
+  configuration, the synchronizers, the sequencer's issue state between
+  macro pairs 0 and 1, the packer's control and the crossbar's select
+  logic. A site inside a macro row moves into the nearest channel.
 * The grid leaves two kinds of places out of reach: the strip under each
   macro row, between grid points, and the hold-buffer bands beside the
   macros. While a standard cell is farther than 27 um from every island
   point, an island is added at the mean of the uncovered cells within 27 um
   of the farthest one. The reach is a diamond, which holds that mean, so
   the farthest cell is then in reach. The 3 um left to the 30 um limit is
-  for an island's own size.
-* Each island's cells go into the free sites nearest its point, inside the
-  lane column and the slot column that hold the point, with every 1.1 cell
-  locked. The macros, their halos and the hold-buffer bands are taken as
-  full, and are blocked hard while the spares are legalized, since the
-  floorplan's soft blockage over the bands keeps only global placement out
-  (SR5).
+  for an island's own size. The stage stops if the cells are not covered
+  after 40 added islands.
+* Each island's cells go into the free sites nearest its point, within
+  7 um in x and 6 um in y and inside the lane column and the slot column
+  that hold the point, with every 1.1 cell locked. Where the rows there are
+  full the window is widened twice, so islands in the densest rows spread
+  over up to about 12 um. The macros, their halos and the hold-buffer bands
+  are taken as full with 1.08 um to spare, and are blocked hard while the
+  spares are legalized, since the floorplan's soft blockage over the bands
+  keeps only global placement out (SR5).
 
 The project's spare check then finds every standard cell within 30 um
 (Manhattan, cell centre to island centre) of an island of the full mix and
@@ -583,10 +607,11 @@ About 40 islands of 15 cells, with about 20 second flip-flops and the
 spare flip-flops add one sink to each of about 60 leaf nets, and stitching
 them changes about 120 chain links. The router also moves neighbours, so
 about 800 nets are rerouted. Hold repair on the new chain links adds perhaps
-30 buffers. No functional signal net gains a load, so setup and hold stay
+30 buffers. No functional signal net gains a load, though a chain link that
+is a functional output gains the wire to its spare, so setup and hold stay
 within a picosecond or two of 1.1, and a leaf moves by well under a
-picosecond for one flip-flop clock pin. The figures of the ECO are in run
-r18.
+picosecond for one flip-flop clock pin and its wire. The figures of the
+ECO are in run r18.
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -595,37 +620,52 @@ How it is built
 starts from the routed 1.1 database before fill
 (``build/trogon_psw_1_1/6_6_eco.odb``). It plans the island points, creates
 the islands, places them, ties the inputs, connects the spare clocks and
-stitches the spare flip-flops, routes the touched nets incrementally,
-repairs on extracted parasitics at SS and FF in both modes with every 1.1
-cell and every spare ``dont_touch``, and checks that no 1.1 cell moved,
-changed or went away, that no spare lies in a keep-out and that every column
-register is in its column. The 1.0 finishing script fills it and the 1.0
-scripts write the GDS and the views. The views count the port budgets from
-the registers that the 1.0 views named (``eco/view_references.tcl``), so
-the budgets of every release share one reference. The spare list
+stitches the spare flip-flops, and routes the touched nets incrementally.
+Repair then runs on extracted parasitics at SS and FF in both modes with
+every 1.1 cell, every spare and every net but the spares' chain links
+``dont_touch``, so it can pad only the new links, and the stage stops if a
+repair cell stands anywhere else. The stage checks that no 1.1 cell moved,
+changed or went away, that no spare lies in a keep-out and that every
+column register is in its column. The 1.0 finishing script fills it and the
+1.0 scripts write the GDS and the views. The views count the port budgets
+from the registers that the 1.0 views named (``eco/view_references.tcl``),
+so the budgets of every release share one reference. The spare list
 (``trogon_psw_spares.txt``) is a hand-off view.
 
-The 1.2 bench is the 1.1 bench with one more run (``eco/tb_1_2.patch``). It
-answers a survivor of a second mutation draw in 1.0 logic, which no release
-bench kills.
+The 1.2 bench is the 1.1 bench whose ``core_reset`` runs end with a strobe
+at edge E + 2 of a core reset (``eco/tb_1_2.patch``). It answers a survivor
+of a second mutation draw in 1.0 logic, which no release bench kills. The
+sign-off command takes at most twelve bench runs and 1.1 has twelve, so the
+phase joins an existing run rather than adding one.
 
 A later metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * It takes spares from the island nearest the logic it changes, within
   about 10 um where the path has less than 60 ps of slack.
-* A NAND2 used as an inverter takes the island's tie-high on its other
-  input, and a NOR2 used so keeps its tie-low (SR4). Every tie connection
-  that a used spare leaves is cut.
+* Every input of a used gate that the fix leaves unused goes to the value
+  that does not control it: a NAND2 used as an inverter takes the island's
+  tie-high on its other input and a NOR2 keeps its tie-low (SR4), an AOI22
+  keeps an unused pair on the tie-low, and an OAI22 takes the tie-high on
+  one input of an unused pair. Every tie connection that a used spare
+  leaves is cut.
 * A spare flip-flop is used only on its own leaf, which the spare list
-  gives. A fix that makes it a lane, row-buffer or output register takes it
-  from that register's column.
+  gives. A fix that makes it a lane or output register takes it from that
+  register's column. A register behind another clock gate (the row buffer's
+  beats, the banks) is rebuilt on an ungated spare with a hold mux of an
+  AOI22 and an inverter, since equivalence proves clock gates as enables.
 * A spare flip-flop brought into use takes its RTL register's name, so that
-  the column check and the slice-placement script judge it. A register that
-  it replaces takes the spare's name, its D goes to the tie-low and it keeps
-  only its scan link (SR9).
+  the column check and the slice-placement script judge it (SR9). A register
+  that it replaces is renamed ``spare_retired_<n>``, its D goes to the
+  nearest island's tie-low and it keeps only its scan link. The spare check
+  counts only ``spare_<island>_<cell>``.
+* The fix session sets ``dont_touch`` on every cell and net that it does not
+  change, clears it only on the spares and tie nets that it uses, and runs
+  no placement and no repair, so no base cell moves or changes.
 * The router may change only V1 to M7. Sign-off of the fix holds the base
   layers, ports, pins and outline to 1.2 and compares the wires of M1, M8,
-  M9, V7 and V8, which ``base_layers`` alone does not (SR6).
+  M9, V7 and V8, which ``base_layers`` alone does not (SR6). The power
+  grid's rails and straps on M2 to M7 are special wires, which the router
+  leaves alone, and the fix's own script compares them.
 
 The rehearsal of such a fix is run r19.
