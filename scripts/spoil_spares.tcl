@@ -177,8 +177,65 @@ switch $env(SPOIL) {
       [expr {$best / $dbu}]]
     move_pin $load $net
   }
+  clock {
+    # FLIP-FLOP ON THE WRONG CLOCK
+    # The lane flip-flop of the first island in the lane band, clear of the west strip and the output rows,
+    # is moved onto the ungated leaf of the sequencer's strobe register.
+    set strobe ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^u_sequencer/strobe\$} [plain [$inst getName]]]} {
+        set strobe $inst
+      }
+    }
+    if {$strobe eq ""} {
+      error "no strobe register of the sequencer"
+    }
+    set moved ""
+    foreach island [lsort -integer [dict keys $islands]] {
+      foreach cell {dff_0 dff_1} {
+        if {$moved ne "" || ![dict exists $islands $island $cell]} {
+          continue
+        }
+        set flop [dict get $islands $island $cell]
+        lassign [island_centre [dict get $islands $island]] x y
+        if {$x < 20 * $dbu || $y < 8 * $dbu || $y > 30 * $dbu} {
+          continue
+        }
+        set net [[$flop findITerm CLK] getNet]
+        while {[set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]] ne ""} {
+          if {[string match ICG* [[$driver getMaster] getName]]} {
+            if {[regexp {^g_lane\[\d+\]} [plain [$driver getName]]]} {
+              set moved $flop
+            }
+            break
+          }
+          set net [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    if {$moved eq ""} {
+      error "no spare flip-flop on a lane gate"
+    }
+    puts "moving [plain [$moved getName]] onto the clock leaf of [plain [$strobe getName]]"
+    move_pin [$moved findITerm CLK] [[$strobe findITerm CLK] getNet]
+  }
+  chain {
+    # SPARE OFF ITS CHAIN
+    # The first island's first flip-flop is taken out of its chain, and its successor takes the link.
+    set island [lindex [lsort -integer [dict keys $islands]] 0]
+    set flop [dict get $islands $island dff_0]
+    set link [[$flop findITerm SI] getNet]
+    set output [[$flop findITerm QN] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        move_pin $iterm $link
+      }
+    }
+    puts "unstitching [plain [$flop getName]]"
+    [$flop findITerm SI] disconnect
+  }
   default {
-    error "SPOIL must be island or load, not $env(SPOIL)"
+    error "SPOIL must be island, load, clock or chain, not $env(SPOIL)"
   }
 }
 

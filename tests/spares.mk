@@ -18,7 +18,7 @@ spare-check:
 define spare_check_fails
 	SPARE_DB=$(SPARE_DB) SPOIL=$(1) SPOIL_DB=$(SPARE_WORK)/$(2).odb $(call run_layout,scripts/spoil_spares.tcl) \
 	  > $(SPARE_WORK)/spoil_$(2).log 2>&1 || { tail -5 $(SPARE_WORK)/spoil_$(2).log; exit 1; }
-	grep -E '^(removing|loading) ' $(SPARE_WORK)/spoil_$(2).log
+	grep -E '^(removing|loading|moving|unstitching) ' $(SPARE_WORK)/spoil_$(2).log
 	if SPARE_DB=$(SPARE_WORK)/$(2).odb $(call run_layout,scripts/check_spares.tcl) \
 	    > $(SPARE_WORK)/check_$(2).log 2>&1; then \
 	  grep -E '^(PASS|FAIL) ' $(SPARE_WORK)/check_$(2).log; echo "spare check passed on $(2).odb"; exit 1; \
@@ -26,11 +26,14 @@ define spare_check_fails
 	grep -E '^FAIL $(3)' $(SPARE_WORK)/check_$(2).log
 endef
 
-# The check must fail on a copy with one island removed, and on one with a spare output loaded.
+# The check must fail on a copy with one island removed, one with a spare output loaded, one with a lane
+# spare on an ungated leaf and one with a spare out of its chain.
 spare-check-fails:
 	@mkdir -p $(SPARE_WORK)
 	$(call spare_check_fails,island,island_removed,reach:)
 	$(call spare_check_fails,load,output_loaded,outputs:)
+	$(call spare_check_fails,clock,wrong_clock,clocks:)
+	$(call spare_check_fails,chain,unstitched,scan chains:)
 
 spare-list:
 	@mkdir -p $(SPARE_WORK)
