@@ -106,3 +106,4 @@ include tests/handoff.mk
 include eco/eco.mk
 include eco/spares.mk
 include tests/spares.mk
+include eco/rehearsal.mk
