@@ -104,6 +104,21 @@ release-1.2-handoff: $(SPARE_RESULTS)/6_final.def
 	python3 eco/compare_abstract.py $(RELEASE_1_0)/views/$(DESIGN).lef $(SPARE_LEF) || status=1; \
 	exit $$status
 
+# RELEASE 1.2 EQUIVALENCE
+# The netlist of 1.2 is proved equal to the 1.1 RTL by the equivalence rule of the 1.0 flow, with the 1.1
+# synthesis stages as hints. It stands in for the sign-off's equivalence, which leaves the spare flip-flops
+# on gated leaves undecided.
+SPARE_EQUIV_NETLIST ?= $(SPARE_RESULTS)/6_final.v
+SPARE_EQUIV_DIR ?= $(realpath build)/eqcheck_1_2
+
+.PHONY: release-1.2-equivalence
+release-1.2-equivalence: $(SPARE_EQUIV_NETLIST) $(ECO_SOURCE)/design_1_1.json
+	$(MAKE) --no-print-directory equivalence RESULTS_DIR=$(ECO_RESULTS) STAMPS=$(STAMPS) \
+	  EQUIV_NETLIST=$(SPARE_EQUIV_NETLIST) EQUIV_DIR=$(SPARE_EQUIV_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  -o $(ECO_RESULTS)/1_synth.v -o $(SPARE_EQUIV_NETLIST) > $(SPARE_EQUIV_DIR).log 2>&1 \
+	  || { tail -3 $(SPARE_EQUIV_DIR).log; exit 1; }
+	grep -h 'Verdict' $(SPARE_EQUIV_DIR).log
+
 # RELEASE 1.2 SIGN-OFF
 # The RTL is that of 1.1, so its mutant proofs serve 1.2.
 .PHONY: signoff-1.2
@@ -115,6 +130,7 @@ signoff-1.2: release-1.2-views
 	$(MAKE) release-1.2-own || status=1; \
 	$(MAKE) release-1.2-clock-report || status=1; \
 	$(MAKE) release-1.2-handoff || status=1; \
+	$(MAKE) release-1.2-equivalence || status=1; \
 	$(MAKE) release-1.1-mutant-proofs release-1.1-mutant-proof-fails || status=1; \
 	exit $$status
 
