@@ -261,3 +261,212 @@ runs.txt. The ``saturation`` run reports each of its scenarios by name.
      - minor
      - Corrected: the input stream sets a floor of 2,048 cycles a rebuild.
      - ``sweep``
+
+Release 1.2 review
+------------------
+
+The release 1.2 plan (spare islands on the routed 1.1 layout) was reviewed
+before its ECO was written, by one reviewer with the requirements and the
+1.1 documents, scripts and sign-off configuration, and the plan was then
+fixed (SR1 to SR10). A second reviewer, who had not seen the plan, reviewed
+the written ECO plan, its scripts and the first ECO run, and gave SR11 to
+SR28. These SR rows are not the second review's rows of the same name. Runs
+are named as in runs/: r18 is the ECO, r19 the metal-only rehearsal and r20
+the sign-off from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR1
+     - Every planned spare flip-flop hung on a ``clk`` leaf, while release
+       1.1 needed four ``ring_clk`` flip-flops, two of them a synchronizer
+       pair.
+     - serious
+     - The west strip's islands take ``ring_clk``, and the ring node's island
+       has two side by side, one after the other in the chain.
+     - spare check ``clocks`` (ring pairs); spare list (r20)
+   * - SR2
+     - An island in lane column 2 lies between lane 2 and the packer's slots,
+       so a lane flag built on the nearest leaf would be on the wrong gate.
+     - serious
+     - Each spare flip-flop's leaf is chosen by the clock its site needs.
+     - spare check ``clocks``; spare list; rehearsal ``equiv`` (r19)
+   * - SR3
+     - Spares left off the chains fail the floorplan check, and one stitched
+       later into a chain of 1,209 unbalances it.
+     - serious
+     - The ECO stitches every spare into its leaf's chain and keeps the clk
+       chains within 2.
+     - floorplan check and scan shift on 1.2 (r20)
+   * - SR4
+     - A NOR2 with an input on the tie-high is stuck at 0, not an inverter.
+     - serious
+     - A NAND2 used as an inverter takes the tie-high, a NOR2 keeps its
+       tie-low. The rehearsal uses one of each.
+     - rehearsal ``equiv`` (r19)
+   * - SR5
+     - Grid points fall in macro rows or beside a band, and legalization
+       ignores the bands' soft blockage.
+     - minor
+     - Hard blockage over the bands during legalization; points in macro
+       rows move to the channels.
+     - spare check ``keep-outs`` (r20)
+   * - SR6
+     - ``base_layers`` compares cells and fill, not wires, so a touched M1
+       segment or M8/M9 strap would pass.
+     - minor
+     - The rehearsal lists M1, M8, M9, V7 and V8 under ``layers`` and runs
+       routing and grid too.
+     - rehearsal ``frozen``, ``routing``, ``grid`` (r19)
+   * - SR7
+     - Grid columns at slot-column edges put spare flip-flops across a
+       column boundary.
+     - minor
+     - Points move 5 um into one column, and each island keeps to the lane
+       and slot column of its point.
+     - spare list (columns of each flip-flop)
+   * - SR8
+     - A spare 30 um away costs 40 to 60 ps at SS, more than the worst slack.
+     - minor
+     - The plan states that near-critical fixes need a spare within 10 um.
+     - doc/plan.rst, "Reach as delay"
+   * - SR9
+     - The column check finds registers by name, so a used spare that keeps
+       its spare name is never judged.
+     - minor
+     - A used spare takes its RTL register's name.
+     - rehearsal (r19), renamed register
+   * - SR10
+     - A ``dont_touch`` flip-flop stops the tree builder.
+     - minor
+     - ``dont_touch`` on logic spares and ties only.
+     - spare check ``dont_touch``
+   * - SR11
+     - Hold repair padded 1.1 endpoints that it found narrow: 37 of 38 buffers
+       of the first run sat on 1.1 paths (row buffer and bank inputs, port
+       nets), none of which the plan allowed.
+     - serious
+     - Every net but the spares' chain links is ``dont_touch`` during repair,
+       and the stage stops if a repair cell stands elsewhere.
+     - ECO stage check: no repair cell needed (r18)
+   * - SR12
+     - The first run left the clk chains 1,216 to 1,219 apart, which the
+       floorplan check fails.
+     - serious
+     - Balancing moves between chains, and the stage stops above a spread
+       of 2.
+     - floorplan check (r20); the first run's failure (r18)
+   * - SR13
+     - Release 1.1's change needed four ``ring_clk`` and four ungated ``clk``
+       flip-flops at the ring node and core configuration, and the first run
+       had three and one there, and no ``clk`` pair.
+     - serious
+     - A ``clk`` pair at the core configuration and an island at the
+       synchronizers with one flip-flop of each clock.
+     - spare list (r18)
+   * - SR14
+     - The packer's control site took the mean of 1,393 assembly entries,
+       46 to 55 um from the 21 control registers.
+     - serious
+     - The site's pattern leaves out the assembly entries.
+     - ECO log, ``site packer_control`` (r18)
+   * - SR15
+     - Where no leaf had a sink within 12 um, the nearest was taken silently,
+       and nine spares hung on stubs of 12 to 21 um.
+     - serious
+     - The fallback goes to 20 um at most, each case is logged, and a leaf
+       with a spare counts against another.
+     - ECO log (r18); clock report (r20)
+   * - SR16
+     - A spare's SI takes its sibling's old SI net, often a functional
+       output, which then gains up to 22 um of wire.
+     - minor
+     - The sibling is the sink whose chain predecessor and itself lie
+       nearest the island.
+     - setup and hold against 1.1 (r18, r20)
+   * - SR17
+     - Reach is measured to the centre of islands that legalization spread
+       up to 19 um wide.
+     - minor
+     - Islands keep to a 7 um window, widened only where the rows are full.
+       Four islands still spread over 9 to 12 um, which the check notes.
+     - spare check ``reach`` and its notes (r20)
+   * - SR18
+     - A spare stood 0.07 um from a band, and islands sit in the rows under
+       the port pins.
+     - minor
+     - 1.08 um of clearance round every keep-out. Islands beside the output
+       rows are kept, because output fixes need them there.
+     - spare check ``keep-outs``
+   * - SR19
+     - Output registers are on ungated ``clk``, and slot column 2 had no
+       ungated spare. Row-buffer registers sit behind their beat gates.
+     - minor
+     - Each slot column gets an ungated spare in the south band. A register
+       behind another gate is rebuilt on an ungated spare with a hold mux.
+     - spare list (r18); doc/plan.rst, "A later metal-only fix"
+   * - SR20
+     - A register replaced by a spare and renamed as a spare of the island
+       would stretch that island and fail the tie check.
+     - minor
+     - A replaced register is renamed ``spare_retired_<n>``, which the spare
+       check does not count.
+     - rehearsal (r19)
+   * - SR21
+     - The tie rule covered NAND2 and NOR2 only. An OAI22 with one pair on
+       the tie-low is stuck at 1.
+     - minor
+     - Unused inputs of a used gate go to their non-controlling value.
+     - doc/plan.rst, "A later metal-only fix"
+   * - SR22
+     - The metal-only freeze does not compare the grid's rails and straps on
+       M2 to M7 or the clock wires.
+     - minor
+     - The rehearsal's script compares the special wiring and the clock nets
+       before and after the route.
+     - rehearsal script check (r19)
+   * - SR23
+     - The 1.2 database carries no ``dont_touch`` on base cells, so a later
+       fix session with repair would resize them.
+     - minor
+     - A fix session sets ``dont_touch`` on all it does not change and runs
+       no placement or repair.
+     - doc/plan.rst, "A later metal-only fix"; rehearsal (r19)
+   * - SR24
+     - The spare check was seen to fail on two rules only.
+     - minor
+     - Spoiled copies for a removed island, a loaded output, a lane spare on
+       an ungated leaf and a spare out of its chain.
+     - ``make spare-check-fails`` (r20)
+   * - SR25
+     - No hand-off section for 1.2: chains, inversions, input timing, the
+       spare list, and that ``dont_touch`` is not carried by the netlist.
+     - serious
+     - doc/integration.rst gains the 1.2 section.
+     - doc/integration.rst
+   * - SR26
+     - The review ids collide with the second review's SR1 to SR3.
+     - minor
+     - This section and the 1.2 plan say which rows they mean.
+     - this table
+   * - SR27
+     - The plan's estimate did not match the run.
+     - minor
+     - The run record gives the figures beside the estimate.
+     - r18
+   * - SR28
+     - Equivalence and gate simulation hold ``scan_en`` low and cannot see the
+       spares, and ``[frozen]`` keeps no netlist, so a rewired 1.1 pin would
+       pass sign-off.
+     - serious
+     - The ECO stage checks that no 1.1 cell changed and that repair cells
+       sit only on the spares' links. The spare check covers the spares. A
+       netlist freeze is not possible while the chain links change. No
+       ``[[fault]]`` entry was added.
+     - ECO stage checks (r18); spare check (r20)

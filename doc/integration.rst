@@ -52,6 +52,67 @@ ports.
   checks them in their lane's column with the rest (4,125 registers at the
   block).
 
+Release 1.2
+-----------
+
+Release 1.2 adds 45 spare-cell islands to the routed 1.1 layout, so that a
+later change of function or a timing fix in a slice can be made in the
+metal layers alone. The function is that of 1.1, and nothing changes at the
+ports.
+
+* Ports and pins. No port, pin, layer or position changes. The 1.2
+  abstract is the 1.0 one pin for pin (``make release-1.2-handoff``).
+* Layout. The 1.1 cells keep their places and masters. The ECO added 700
+  cells in free sites (run r18): 45 islands of two inverters, two x2
+  buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a hold cell,
+  a tie-low and a tie-high, and 70 scan flip-flops, one or two an island.
+  No repair cell was needed. The GDS and the views come from
+  ``build/trogon_psw_1_2/views``.
+* Spare list. ``trogon_psw_spares.txt`` gives each spare's instance,
+  master, island, place and tie net, and for a flip-flop its clock, clock
+  gate, leaf net, chain and position, lane column and slot column. The chip's
+  metal-only fixes take their spares from it.
+* Timing models and constraints. The models and SDC views are new files and
+  must replace those of 1.1. The SDC views of 1.2 count the port budgets
+  from the registers that 1.0's views named: ``clk`` from
+  ``u_banks/g_macro[2].addr_q[6]`` and ``ring_clk`` from
+  ``u_ring_node/config_acknowledge`` (``eco/view_references.tcl``). Every
+  later release keeps them. The flat read-back with undriven inputs then
+  gives −10.84 ps at SS, −8.59 ps at TT and −6.89 ps at FF at
+  ``u_row_buffer/input_data[20]``, against −11.00, −8.68 and −6.96 ps in
+  1.0. The released 1.1 views stay as released (−23.59, −18.04 and
+  −14.44 ps against their own reference).
+* Scan chains. The spare flip-flops are stitched into the chains of their
+  own leaves, so chains 0 to 6 hold 1,217 to 1,218 flip-flops and chain 7
+  holds 134 (1.1: 1,207 to 1,209 and 129). The order and the inversion of
+  chains change, so test patterns of 1.1 do not apply. The chain list of
+  1.2 gives both.
+* Netlist and ``dont_touch``. The spares' outputs are open. Neither the
+  netlist nor the DEF carries ``dont_touch``, so a flat top must set it on
+  ``spare_*`` cells, or its tools sweep them as unloaded logic.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix may change V1, M2 to M7 and the vias between them. M1, M8, M9, the
+vias from M7 up, every cell and the fill stay as they are. The fix changes
+all 64 slices, since they are one macro. The rules are given in doc/plan.rst
+("A later metal-only fix"):
+
+* Take spares from the island nearest the change, within about 10 um where
+  the path has less than 60 ps of slack.
+* Unused inputs of a used gate go to their non-controlling value. A NAND2
+  inverter takes the island's tie-high on its other input, a NOR2 inverter
+  keeps its tie-low. Cut every tie connection that a used spare leaves.
+* Use a spare flip-flop only on the leaf that the spare list gives it, and
+  give it its RTL register's name. A register that it replaces becomes
+  ``spare_retired_<n>`` and keeps only its scan link.
+* Route with every other cell and net ``dont_touch``, run no placement and
+  no repair, and sign off against 1.2 with the base layers, ports, pins and
+  outline held and M1, M8, M9, V7 and V8 compared.
+
+Run r19 rehearsed such a fix on a scratch copy of 1.2.
+
 Hand-off views
 --------------
 
