@@ -27,21 +27,25 @@ r14    3db32e4   release bars, PASS
 r15    §         1.1 ECO, GDS, views    +35.8            0          +9.1                  0      51,965    13,561
 r16    a223fbd   SIGNOFF PASS, 1.0+1.1  +35.8 (1.1)      0          +9.1                  0      51,965    13,561
 r17    a223fbd   1.1 release bars PASS
+r18    ¶         1.2 ECO, GDS, views    +35.6            0          +9.4                  0      52,665    13,640
+r19    0b32eff   1.2 metal rehearsal    +35.6            0          +9.4                  0      52,665
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
 ‡ Working trees of the flow between 84adc2c and d0fe6d2; each change that held is committed and named in the
 record.
 § Working tree of the ECO from 85f1556 to 0733fa1; its last layout is the one that r16 rebuilt.
+¶ Working trees of the spare ECO from 5b45866 to 6e30282; its last layout is the one that r20 rebuilt.
 
 Records: r01_first_placement.rst, r02_lane_count.rst, r03_mutant_read.rst,
 r04_placement_five_lanes.rst, r05_mutant_survivors.rst, r06_core_reset_copy.rst, r07_back_end.rst,
 r08_whole_signoff.rst, r09_closure.rst, r10_mutant_proofs.rst, r11_fast_corner_arcs.rst, r12_views.rst,
 r13_release_signoff.rst, r14_release_bars.rst, r15_eco_release_1_1.rst, r16_release_1_1_signoff.rst,
-r17_release_1_1_bars.rst.
+r17_release_1_1_bars.rst, r18_eco_release_1_2.rst, r19_metal_rehearsal.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
-for 1.0 (rows ``trogon_psw``) and by the same run of
-``signoff/trogon_psw_1_1.toml`` for 1.1 (rows ``trogon_psw_1_1``), and holds
+for 1.0 (rows ``trogon_psw``) and by the same runs of
+``signoff/trogon_psw_1_1.toml`` for 1.1 (rows ``trogon_psw_1_1``) and
+``signoff/trogon_psw_1_2.toml`` for 1.2 (rows ``trogon_psw_1_2``), and holds
 the figures that later whole runs are held to. runs/excerpts/ keeps
 the closing lines of the sign-off reports.
