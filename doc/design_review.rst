@@ -270,7 +270,8 @@ before its ECO was written, by one reviewer with the requirements and the
 1.1 documents, scripts and sign-off configuration, and the plan was then
 fixed (SR1 to SR10). A second reviewer, who had not seen the plan, reviewed
 the written ECO plan, its scripts and the first ECO run, and gave SR11 to
-SR28. These SR rows are not the second review's rows of the same name. Runs
+SR28. SR29 answers the survivor of a second mutation draw in 1.0 logic.
+These SR rows are not the second review's rows of the same name. Runs
 are named as in runs/: r18 is the ECO, r19 the metal-only rehearsal and r20
 the sign-off from a clean checkout.
 
@@ -470,3 +471,17 @@ the sign-off from a clean checkout.
        netlist freeze is not possible while the chain links change. No
        ``[[fault]]`` entry was added.
      - ECO stage checks (r18); spare check (r20)
+   * - SR29
+     - A second mutation draw (``--seed 2``) left ``~reset_request`` stuck at
+       1 in the sequencer's ``strobe`` register alive. A strobe at edge
+       E + 2 of a core reset is then judged at E + 3, and its event and busy
+       level live one ``clk`` cycle, which the ring samples in about one
+       reset of ten.
+     - minor
+     - The 1.2 bench ends each ``core_reset`` run with six strobes at E + 2,
+       each timed so that a ring edge falls inside that cycle and a STATUS
+       read takes busy there. The sign-off command takes at most twelve
+       runs, so the phase joins the ``core_reset`` runs.
+     - ``make release-1.2-strobe-phase`` (passes on the 1.1 RTL, fails on
+       the mutant); ``core_reset`` on the 1.2 netlists (gate simulation,
+       r20)

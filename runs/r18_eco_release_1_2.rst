@@ -90,6 +90,19 @@ clk chains, ring_clk chain         1,207 to 1,209,     1,217 to 1,218,
 The sign-off count of added cells is 45 under the 700 placed cells, one an
 island, which is the number of tie-high cells, whose output has no net.
 
+Cells added by class (spare check):
+
+====================  =====  ====================  =====
+class                 cells  class                 cells
+====================  =====  ====================  =====
+inverter (INVx1)      90     XOR2                  45
+buffer (BUFx2)        90     hold (HB1xp67)        45
+NAND2                 90     scan flip-flop        70
+NOR2                  90     tie-low               45
+AOI22                 45     tie-high              45
+OAI22                 45     repair buffers        0
+====================  =====  ====================  =====
+
 The spare check on the final database::
 
     PASS islands: 45 islands, 45 of the full mix, 700 cells
