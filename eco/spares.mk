@@ -124,7 +124,7 @@ release-1.2-equivalence: $(SPARE_EQUIV_NETLIST) $(ECO_SOURCE)/design_1_1.json
 .PHONY: signoff-1.2
 SIGNOFF_1_2_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff-1.2: release-1.2-views
+signoff-1.2: release-1.2-views $(SPARE_SOURCE)/design_1_2.json
 	status=0; \
 	signoff run signoff/trogon_psw_1_2.toml -j 8 $(SIGNOFF_1_2_ARGS) || status=1; \
 	$(MAKE) release-1.2-own || status=1; \
