@@ -87,6 +87,10 @@ ports.
   holds 134 (1.1: 1,207 to 1,209 and 129). The order and the inversion of
   chains change, so test patterns of 1.1 do not apply. The chain list of
   1.2 gives both.
+* Timing, power and drop. Setup +35.6 ps at SS and hold +9.4 ps at FF,
+  71.5 mW on the workload and 4.41 mV of drop (sign-off, run r20), within
+  a few tenths of 1.1. The latest ``clk`` register arrives 3.2 ps later at
+  SS than in 1.1.
 * Netlist and ``dont_touch``. The spares' outputs are open. Neither the
   netlist nor the DEF carries ``dont_touch``, so a flat top must set it on
   ``spare_*`` cells, or its tools sweep them as unloaded logic.

@@ -27,3 +27,17 @@ trogon_psw_1_1,setup_slack_ns,0.035775
 trogon_psw_1_1,synth_cells,42715
 trogon_psw_1_1,timed_endpoints,35886
 trogon_psw_1_1,wire_length_um,641621
+trogon_psw_1_2,bench_rebuild_cycles,4286
+trogon_psw_1_2,cell_area_um2,7937.48
+trogon_psw_1_2,core_area_um2,24523.6
+trogon_psw_1_2,die_area_um2,25373.9
+trogon_psw_1_2,excepted_endpoints,230
+trogon_psw_1_2,exceptions,20
+trogon_psw_1_2,hold_slack_ns,0.009376
+trogon_psw_1_2,max_delays_ns,10.9435
+trogon_psw_1_2,period_ns,0.9435
+trogon_psw_1_2,power_mw,71.5121
+trogon_psw_1_2,setup_slack_ns,0.035641
+trogon_psw_1_2,synth_cells,42715
+trogon_psw_1_2,timed_endpoints,36026
+trogon_psw_1_2,wire_length_um,643873
