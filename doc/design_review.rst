@@ -429,8 +429,9 @@ the sign-off from a clean checkout.
      - The metal-only freeze does not compare the grid's rails and straps on
        M2 to M7 or the clock wires.
      - minor
-     - The rehearsal's script compares the special wiring and the clock nets
-       before and after the route.
+     - The rehearsal's script compares the special wiring before and after
+       the route and lists every rerouted net, so a touched clock net would
+       show. It rerouted the 11 changed nets and no other.
      - rehearsal script check (r19)
    * - SR23
      - The 1.2 database carries no ``dont_touch`` on base cells, so a later
