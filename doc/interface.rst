@@ -134,7 +134,10 @@ no.  condition                                        outcome
 1    core reset asserted or being left                ignored, no flag
 2    a rebuild is running                             ignored, overrun
 3    no configuration copy yet, or enable is 0        ignored, mismatch
-4    ``cmd_mask`` is 0                                ignored, no flag
+4    ``cmd_mask`` is 0                                ignored, no flag; with
+                                                     ``flag_empty`` set
+                                                     (release 1.3), ignored,
+                                                     mismatch
 5    ``cmd_mask`` is 0xFFFF                           rebuild starts
 6    pattern not valid, or its table ≠ ``cmd_mask``   ignored, mismatch
 7    otherwise                                        rebuild starts
@@ -217,6 +220,9 @@ address  name       bits   reset    function
 0x00     CONTROL    0      0        enable
                     1      0        pattern 0 valid
                     2      0        pattern 1 valid
+                    3      0        ``flag_empty``: a strobe with ``cmd_mask``
+                                    0 raises mismatch (release 1.3; reads 0
+                                    and ignores writes in releases 1.0 to 1.2)
 0x01     SUBSET0    15:0   0        active mask that pattern 0 was computed for
 0x02     SUBSET1    15:0   0        active mask that pattern 1 was computed for
 0x03     STATUS     0      0        busy (read only)
@@ -224,16 +230,22 @@ address  name       bits   reset    function
                     2      0        mismatch, sticky, write one to clear
                     3      0        saturated, sticky, write one to clear
                                     (release 1.1; reads 0 in release 1.0)
+0x04     REVISION   15:8   none     major release number, 0x01 (read only)
+                    7:0    none     minor release number, 0x03 in release 1.3
+                                    (read only; the register reads 0 in
+                                    releases 1.0 to 1.2)
 =======  =========  =====  =======  ============================================
 
-Unused bits read 0. Other addresses read 0 and ignore writes. When an event
+Unused bits read 0 and must be written 0, because a later release may give
+them a function. Other addresses read 0 and ignore writes, and so does a write
+to REVISION. When an event
 and a clearing write reach STATUS at the same ring edge, the bit stays set.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core keeps a copy of CONTROL, SUBSET0 and SUBSET1 and fetches it again and
-again by a four-phase request and acknowledge handshake. The copy follows a
+The core keeps a copy of CONTROL, SUBSET0 and SUBSET1 (from release 1.3,
+CONTROL bit 3 too) and fetches it again and again by a four-phase request and acknowledge handshake. The copy follows a
 write within 12 ``ring_clk`` cycles of the write's byte 3. A strobe in that
 window may be judged on the old or the new value; the order is free.
 
@@ -292,6 +304,35 @@ Near a reset the event follows the 1.0 rules for pending events:
   rises is not in STATUS after the reset. An event raised 4 or more ``clk``
   cycles after ``ring_rst_n`` rises sets bit 3 within 12 ``ring_clk``
   cycles of the last beat. Within those 4 cycles the order is free.
+
+Empty-strobe flag and revision (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds CONTROL bit 3, ``flag_empty``, and the REVISION register.
+With ``flag_empty`` at 0 and address 0x04 never read, release 1.3 behaves
+exactly as release 1.2.
+
+With ``flag_empty`` at 1, a strobe that reaches condition 4 (``cmd_mask`` is
+0) is ignored and raises a mismatch event, which sets STATUS bit 2 as
+condition 3 and 6 do. Conditions 1 to 3 still come first: a strobe with mask 0
+during a rebuild is an overrun, one before a configuration copy or with enable
+at 0 is a mismatch whatever the flag, and one in a core reset raises nothing.
+
+The flag reaches the core with the configuration copy, on the same handshake
+as the other CONTROL bits. A strobe within 12 ``ring_clk`` cycles of the
+byte 3 that writes the flag may be judged on the old or the new value. A ring
+reset clears the flag, and the core drops its copy, so strobes are mismatches
+by condition 3 until a fresh copy arrives. A core reset clears only the core's
+copy; the ring keeps the flag, and the next copy brings it back.
+
+REVISION reads 0x0103: major number 1 in bits 15:8 and minor number 3 in
+bits 7:0. It has no reset and no storage. Releases 1.0 to 1.2 read 0 at 0x04
+and at CONTROL bit 3, so firmware finds the release by reading REVISION, and
+a value of 0 means the flag is missing.
+
+Firmware must write 0 to CONTROL bits 15:3 on releases 1.0 to 1.2 and to bits
+15:4 on release 1.3. A controller that writes ones there turns the flag on in
+release 1.3.
 
 Resets
 ------
