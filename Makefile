@@ -107,3 +107,4 @@ include eco/eco.mk
 include eco/spares.mk
 include tests/spares.mk
 include eco/rehearsal.mk
+include eco/revision.mk
