@@ -42,6 +42,26 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+proc net_text {net} {
+  expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}
+}
+
+# A spare that a fix renamed is shown by its name now, with its spare name beside it.
+proc label {island cell} {
+  if {[dict exists $::renamed $island $cell]} {
+    return "[dict get $::renamed $island $cell] (spare_${island}_$cell)"
+  }
+  return spare_${island}_$cell
+}
+
+proc used {inst} {
+  expr {[dict exists $::used_role $inst] ? [dict get $::used_role $inst] : ""}
+}
+
+proc waived {name text} {
+  puts "WAIVED $name: $text"
+}
+
 # ISLAND MIX
 # cell name, master, class
 set island_mix {
@@ -63,21 +83,95 @@ set island_mix {
   tie_high TIEHIx1_ASAP7_75t_R tie-high
 }
 set mix_master {}
+set mix_class {}
 foreach {cell master class} $island_mix {
   dict set mix_master $cell $master
+  dict set mix_class $cell $class
 }
 set optional_cells {dff_1}
 set classes {inverter buffer nand2 nor2 aoi22 oai22 xor2 hold flip-flop tie-low tie-high}
+set fix_classes {inverter buffer nand2 nor2 aoi22 oai22 xor2 hold flip-flop}
 set reach_limit 30.0                  ;# um, Manhattan
 set pair_gap 3.0                      ;# um between the boxes of a side-by-side pair
 set lane_reach 12.0                   ;# um from an island to its lane's registers
 
+# USED SPARES
+# A metal-only fix lists the spares it brought into use and every net that it made or moved a pin onto. Without
+# the list every spare is judged as the 1.2 ECO left it.
+set used_file [expr {[info exists env(SPARE_USED)] ? $env(SPARE_USED) : ""}]
+set listed {}                         ;# spare name: name now, use
+set listed_nets {}
+set list_faults {}
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    puts "FAIL used list: no file '$used_file' (SPARE_USED)"
+    exit 1
+  }
+  set stream [open $used_file]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
+    }
+    lassign $fields kind spare now use
+    if {$kind eq "net" && [llength $fields] == 2} {
+      dict set listed_nets $spare 1
+      continue
+    }
+    if {$kind ne "spare" || [llength $fields] != 4 || $use ni {gate tie register}} {
+      lappend list_faults "line $number of [file tail $used_file] is no spare or net record: [string trim $line]"
+      continue
+    }
+    if {![regexp {^spare_(\d+)_(\w+)$} $spare -> island cell] || ![dict exists $mix_master $cell]} {
+      lappend list_faults "line $number: $spare is no spare of the island mix"
+      continue
+    }
+    set class [dict get $mix_class $cell]
+    set fits [expr {[string match dff_* $cell] ? "register" : ([string match tie_* $cell] ? "tie" : "gate")}]
+    if {$use ne $fits} {
+      lappend list_faults "line $number: $spare is a $class, which can't be used as a $use"
+    } elseif {[dict exists $listed $spare]} {
+      lappend list_faults "line $number: $spare is listed twice"
+    } elseif {$use eq "register" && [regexp {^spare_\d+_} $now]} {
+      lappend list_faults "line $number: $spare keeps the spare name $now, not its register's"
+    } else {
+      dict set listed $spare [list $now $use]
+    }
+  }
+  close $stream
+}
+set now_names {}
+dict for {spare entry} $listed {
+  set now [lindex $entry 0]
+  if {[dict exists $now_names $now]} {
+    lappend list_faults "$now stands for both [dict get $now_names $now] and $spare"
+  } else {
+    dict set now_names $now $spare
+  }
+}
+
 # SPARE CELLS
+# A used spare is found by its name now and counted as the spare it was.
 set islands {}
 set class_counts {}
+set used_role {}                      ;# instance: gate, tie or register
+set renamed {}
+set found_now {}
 set faults {}
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
+  if {[dict exists $now_names $name]} {
+    set spare [dict get $now_names $name]
+    dict set found_now $name 1
+    dict set used_role $inst [lindex [dict get $listed $spare] 1]
+    regexp {^spare_(\d+)_(\w+)$} $spare -> island cell
+    if {$name ne $spare} {
+      dict set renamed [scan $island %d] $cell $name
+    }
+    set name $spare
+  }
   if {![regexp {^spare_(\d+)_(\w+)$} $name -> island cell]} {
     continue
   }
@@ -94,6 +188,27 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $islands]} {
   lappend faults "no spare cells (spare_<island>_<cell>) in [file tail $spare_db]"
+}
+dict for {now spare} $now_names {
+  if {![dict exists $found_now $now]} {
+    lappend list_faults "$now, listed for $spare, is not in [file tail $spare_db]"
+  }
+}
+set fix_nets {}
+if {[dict size $listed_nets]} {
+  set found_nets {}
+  foreach net [$block getNets] {
+    set name [plain [$net getName]]
+    if {[dict exists $listed_nets $name]} {
+      dict set fix_nets $net 1
+      dict set found_nets $name 1
+    }
+  }
+  foreach name [dict keys $listed_nets] {
+    if {![dict exists $found_nets $name]} {
+      lappend list_faults "net $name of the list is not in [file tail $spare_db]"
+    }
+  }
 }
 
 # A full island holds every cell of the mix on its own master, placed.
@@ -113,11 +228,11 @@ foreach island [lsort -integer [dict keys $islands]] {
     set inst [dict get $cells $cell]
     dict incr class_counts $class
     if {[[$inst getMaster] getName] ne $master} {
-      lappend faults "spare_${island}_$cell is [[$inst getMaster] getName], not $master"
+      lappend faults "[label $island $cell] is [[$inst getMaster] getName], not $master"
       set complete 0
     }
     if {![$inst isPlaced]} {
-      lappend faults "spare_${island}_$cell is not placed"
+      lappend faults "[label $island $cell] is not placed"
       set complete 0
     }
   }
@@ -151,25 +266,77 @@ dict for {island box} $island_box {
   }
 }
 set spare_count [tcl::mathop::+ 0 {*}[lmap {island cells} $islands { dict size $cells }]]
-verdict islands $faults "[dict size $islands] islands, [llength $full] of the full mix, $spare_count cells"
+set used_text [expr {$used_file eq "" ? "" : ", [dict size $used_role] of them used"}]
+verdict islands $faults "[dict size $islands] islands, [llength $full] of the full mix, $spare_count cells$used_text"
+if {$used_file ne ""} {
+  set uses {}
+  dict for {inst use} $used_role {
+    dict incr uses $use
+  }
+  set counts [join [lmap {use count} $uses { expr {$count == 1 ? "1 $use" : "$count ${use}s"} }] {, }]
+  verdict "used list" $list_faults "[dict size $listed] used spares[expr {$counts eq "" ? "" : " ($counts)"}] and\
+    [dict size $listed_nets] nets of the fix in [file tail $used_file]"
+}
 
 proc island_centre {island} {
   lassign [dict get $::island_box $island] lx ly ux uy
   list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]
 }
 
+# UNUSED SPARES
+# A used spare no longer serves a later fix, so reach, columns and the ring_clk pairs count unused spares
+# alone. An island of the full mix still counts for a class while it holds an unused cell of that class, and
+# classes that count from the same islands are measured together. Ties are left out, because a tie that a fix
+# uses still serves its own island.
+set offered {}
+foreach class $fix_classes {
+  dict set offered $class {}
+}
+foreach island $full {
+  set spent {}
+  foreach {cell master class} $island_mix {
+    if {$class ni $fix_classes || ![dict exists $islands $island $cell]} {
+      continue
+    }
+    if {[used [dict get $islands $island $cell]] ne ""} {
+      dict lappend spent $class [label $island $cell]
+    } elseif {$island ni [dict get $offered $class]} {
+      dict lappend offered $class $island
+    }
+  }
+  dict for {class cells} $spent {
+    if {$island ni [dict get $offered $class]} {
+      puts "note: island $island no longer counts for $class, as [join $cells { and }] [expr {[llength $cells] > 1 ?\
+        "are" : "is"}] used"
+    }
+  }
+}
+set groups [dict create $full {}]
+foreach class $fix_classes {
+  dict lappend groups [dict get $offered $class] $class
+}
+if {![llength [dict get $groups $full]]} {
+  dict unset groups $full
+}
+set whole {}
+foreach island $full {
+  set missing [lmap class $fix_classes { expr {$island in [dict get $offered $class] ? [continue] : $class} }]
+  if {![llength $missing]} {
+    lappend whole $island
+  }
+}
+
 # REACH
 # Every standard cell, spares included, is measured from its centre to the centre of the nearest full island.
-# Taps, fill and decaps are physical cells without a function, so they are left out.
+# Taps, fill and decaps are physical cells without a function, so they are left out. A class that a fix used
+# up somewhere is measured again from the islands that still offer it.
 set faults {}
 set centres [lmap island $full { island_centre $island }]
 set measured 0
 set physical 0
 set worst_distance -1
-set worst_cell ""
-set worst_island ""
 set worst_text ""
-set beyond 0
+set nearest_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -194,26 +361,70 @@ foreach inst [$block getInsts] {
     }
   }
   incr measured
-  set nearest [expr {$nearest / $dbu}]
-  if {$nearest > $reach_limit} {
-    incr beyond
-  }
-  if {$nearest > $worst_distance} {
-    set worst_distance $nearest
-    set worst_cell $inst
-    set worst_island $nearest_island
-  }
+  lappend nearest_cells [list $inst $x $y $nearest_island $nearest]
 }
 if {![llength $full]} {
   lappend faults "no island of the full mix to measure from"
 } elseif {!$measured} {
   lappend faults "no standard cells to measure"
 } else {
-  lassign [centre $worst_cell] x y
-  set worst_text [format "%.2f um from %s (%.2f, %.2f) to island %d" $worst_distance [plain [$worst_cell getName]] \
-    [um $x] [um $y] $worst_island]
-  if {$beyond} {
-    lappend faults "$beyond cells lie over $reach_limit um from a full island, worst $worst_text"
+  dict for {members group} $groups {
+    if {![llength $members]} {
+      lappend faults "no island of the full mix holds an unused [join $group {, }]"
+      continue
+    }
+    set member_centres [lmap island $members { island_centre $island }]
+    set group_worst -1
+    set moved_worst -1
+    set moved 0
+    set beyond 0
+    foreach entry $nearest_cells {
+      lassign $entry inst x y island nearest
+      set again [expr {$island ni $members}]
+      if {$again} {
+        set nearest Inf
+        foreach point $member_centres member $members {
+          set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set island $member
+          }
+        }
+      }
+      set nearest [expr {$nearest / $dbu}]
+      if {$nearest > $reach_limit} {
+        incr beyond
+      }
+      if {$nearest > $group_worst} {
+        set group_worst $nearest
+        set group_cell $inst
+        set group_island $island
+      }
+      if {$again} {
+        incr moved
+        if {$nearest > $moved_worst} {
+          set moved_worst $nearest
+          set moved_text [format "%.2f um from %s to island %d" $nearest [plain [$inst getName]] $island]
+        }
+      }
+    }
+    lassign [centre $group_cell] x y
+    set text [format "%.2f um from %s (%.2f, %.2f) to island %d" $group_worst [plain [$group_cell getName]] \
+      [um $x] [um $y] $group_island]
+    set source "a full island"
+    if {$members ne $full} {
+      puts "reach of [join $group {, }]: from [llength $members] islands, worst $text, $moved cells measured again,\
+        worst of them $moved_text"
+      set source "an island with an unused [join $group {, }]"
+      append text " for [join $group {, }]"
+    }
+    if {$beyond} {
+      lappend faults "$beyond cells lie over $reach_limit um from $source, worst $text"
+    }
+    if {$group_worst > $worst_distance} {
+      set worst_distance $group_worst
+      set worst_text $text
+    }
   }
 }
 puts "reach: $measured standard cells measured, $physical taps, fill and decap cells not counted"
@@ -292,10 +503,12 @@ dict for {island cells} $islands {
 }
 
 # COLUMNS
-# An island belongs to the column of its centre, and a flip-flop to the column of its own centre.
+# An island belongs to the column of its centre, and a flip-flop to the column of its own centre. Each group
+# of classes is counted from the islands that offer it, and the table keeps the smallest count of a column.
 set faults {}
 set column_islands {}
 set column_flops {}
+set group_columns {}
 foreach kind {lane slot} count [list $lane_count $slot_column_count] {
   dict set column_islands $kind {}
   dict set column_flops $kind {}
@@ -303,14 +516,26 @@ foreach kind {lane slot} count [list $lane_count $slot_column_count] {
     continue
   }
   for {set column 0} {$column < $count} {incr column} {
-    dict set column_islands $kind $column 0
     dict set column_flops $kind $column 0
   }
-  foreach island $full {
-    set column [column_of [um [lindex [island_centre $island] 0]] $count]
-    dict set column_islands $kind $column [expr {[dict get $column_islands $kind $column] + 1}]
+  dict for {members group} $groups {
+    set held {}
+    for {set column 0} {$column < $count} {incr column} {
+      dict set held $column 0
+    }
+    foreach island $members {
+      dict incr held [column_of [um [lindex [island_centre $island] 0]] $count]
+    }
+    dict set group_columns $kind $members $held
+    dict for {column number} $held {
+      set least [expr {[dict exists $column_islands $kind $column] ? [dict get $column_islands $kind $column] : $number}]
+      dict set column_islands $kind $column [expr {min($least, $number)}]
+    }
   }
   foreach inst [dict keys $flops] {
+    if {[used $inst] ne ""} {
+      continue
+    }
     set column [column_of [um [lindex [centre $inst] 0]] $count]
     dict set column_flops $kind $column [expr {[dict get $column_flops $kind $column] + 1}]
   }
@@ -319,9 +544,15 @@ if {!$lane_count} {
   lappend faults "no lane (g_lane\[N\]) in the design, so no lane columns"
 }
 foreach kind {lane slot} {
-  dict for {column count} [dict get $column_islands $kind] {
-    if {$count < 2} {
-      lappend faults "$kind column $column holds $count full islands"
+  if {![dict exists $group_columns $kind]} {
+    continue
+  }
+  dict for {members held} [dict get $group_columns $kind] {
+    set what [expr {$members eq $full ? "full islands" : "islands with an unused [join [dict get $groups $members] {, }]"}]
+    dict for {column count} $held {
+      if {$count < 2} {
+        lappend faults "$kind column $column holds $count $what"
+      }
     }
   }
 }
@@ -339,12 +570,13 @@ foreach inst [dict keys $flops] {
   }
 }
 verdict columns $faults "each of $lane_count lane and $slot_column_count slot columns holds two full islands or\
-  more"
+  more[expr {$used_file eq "" ? "" : ", counting unused spares alone"}]"
 
 # CLOCKS
-# A new synchronizer needs two ring_clk flip-flops side by side in one row. Every island of the south band
-# that has a register of its lane column's lane within the lane reach needs a flip-flop on that lane's
-# gated clock. Islands farther from the lanes, such as those beside the output rows, need none.
+# A new synchronizer needs two unused ring_clk flip-flops side by side in one row. Every island of the south
+# band that has a register of its lane column's lane within the lane reach needs a flip-flop on that lane's
+# gated clock. Islands farther from the lanes, such as those beside the output rows, need none. A used
+# flip-flop stays on its own leaf, so it still counts for its lane.
 set faults {}
 set kind_counts {}
 dict for {inst entry} $flops {
@@ -352,7 +584,7 @@ dict for {inst entry} $flops {
   set kind [clock_kind $source]
   dict incr kind_counts $kind
   if {$kind eq "no clock port"} {
-    lappend faults "spare_${island}_$cell: CLK traces to no clock port"
+    lappend faults "[label $island $cell]: CLK traces to no clock port"
   }
 }
 set pairs {}
@@ -362,6 +594,15 @@ dict for {island cells} $islands {
     expr {[dict exists $cells $cell] && [lindex [dict get $flops [dict get $cells $cell]] 2 0] eq "ring_clk"
           ? [dict get $cells $cell] : [continue]}
   }]
+  set spent [lmap cell {dff_0 dff_1} {
+    expr {[dict exists $cells $cell] && [dict get $cells $cell] in $ring && [used [dict get $cells $cell]] ne ""
+          ? [label $island $cell] : [continue]}
+  }]
+  if {[llength $spent]} {
+    puts "note: island $island has [llength $ring] ring_clk flip-flops, of which [join $spent { and }] [expr {[llength\
+      $spent] > 1 ? "are" : "is"}] used"
+    set ring [lmap inst $ring { expr {[used $inst] eq "" ? $inst : [continue]} }]
+  }
   if {[llength $ring] == 2} {
     lassign $ring first second
     set a [$first getBBox]
@@ -438,9 +679,19 @@ verdict clocks $faults [format "ring_clk pairs in islands {%s}, %d south-band is
 
 # TIE NETS
 # The tie-low net of an island feeds every input of its logic spares and the data of its flip-flops, and
-# nothing outside the island.
+# nothing outside the island. The inputs of a used spare may leave it, and are judged below under their use. A
+# register that a fix retired (spare_retired_<n>) has its data on a tie-low too.
 set faults {}
 set tied 0
+set tie_of {}                         ;# net: island, low or high
+dict for {island cells} $islands {
+  foreach {cell pin level} {tie_low L low tie_high H high} {
+    if {[dict exists $cells $cell] && [set iterm [[dict get $cells $cell] findITerm $pin]] ne "NULL"
+        && [$iterm getNet] ne "NULL"} {
+      dict set tie_of [$iterm getNet] [list $island $level]
+    }
+  }
+}
 dict for {island cells} $islands {
   if {![dict exists $cells tie_low]} {
     lappend faults "island $island has no tie-low cell"
@@ -457,28 +708,64 @@ dict for {island cells} $islands {
     if {[string match tie_* $cell]} {
       continue
     }
+    set moved {}
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![$iterm isInputSignal] || ([string match dff_* $cell] && $pin ne "D")} {
         continue
       }
       dict set wanted $iterm 1
-      if {[$iterm getNet] ne $tie_net} {
+      if {[$iterm getNet] eq $tie_net} {
+        incr tied
+      } elseif {[used $inst] ne ""} {
+        lappend moved "$pin on [net_text [$iterm getNet]]"
+      } else {
         set net [$iterm getNet]
         lappend faults "spare_${island}_$cell/$pin is on [expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}],\
           not spare_${island}_low"
-      } else {
-        incr tied
       }
+    }
+    if {[llength $moved]} {
+      waived ties "[label $island $cell] has [join $moved {, }], as a used [used $inst]"
     }
   }
   foreach iterm [$tie_net getITerms] {
     if {[$iterm isInputSignal] && ![dict exists $wanted $iterm]} {
-      lappend faults "spare_${island}_low also feeds [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      set load [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {$used_file ne "" && [regexp {^spare_retired_\d+/D$} $load]} {
+        waived ties "spare_${island}_low also feeds $load, a retired register"
+      } else {
+        lappend faults "spare_${island}_low also feeds $load"
+      }
     }
   }
   if {[llength [$tie_net getBTerms]]} {
     lappend faults "spare_${island}_low reaches a port"
+  }
+
+  # A tie-high in use feeds the used gates of its own island alone.
+  if {![dict exists $cells tie_high] || [used [set tie [dict get $cells tie_high]]] ne "tie"} {
+    continue
+  }
+  set high [[$tie findITerm H] getNet]
+  if {$high eq "NULL" || ![llength [lmap iterm [$high getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} {
+    puts "note: [label $island tie_high] is listed as used but feeds nothing"
+  }
+  if {$high eq "NULL"} {
+    continue
+  }
+  if {![dict exists $fix_nets $high]} {
+    lappend faults "[label $island tie_high] drives [net_text $high], which the list does not give as a net of the fix"
+  }
+  foreach iterm [$high getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([used $inst] ne "gate" || $inst ni [dict values $cells])} {
+      lappend faults "[net_text $high] of [label $island tie_high] also feeds [plain [$inst getName]]/[[$iterm getMTerm]\
+        getName], no used gate of island $island"
+    }
+  }
+  if {[llength [$high getBTerms]]} {
+    lappend faults "[net_text $high] of [label $island tie_high] reaches a port"
   }
 }
 verdict ties $faults "$tied spare inputs on their island's tie-low net"
@@ -507,10 +794,13 @@ dict for {island cells} $islands {
           lappend loads "port [$bterm getName]"
         }
       }
-      if {[llength $loads]} {
-        lappend faults "spare_${island}_$cell/[[$iterm getMTerm] getName] drives [join [lrange $loads 0 2] {, }]"
-      } else {
+      if {![llength $loads]} {
         incr open
+      } elseif {[used $inst] ne ""} {
+        waived outputs "[label $island $cell]/[[$iterm getMTerm] getName] drives [join [lrange $loads 0 2] {, }], as\
+          a used [used $inst]"
+      } else {
+        lappend faults "spare_${island}_$cell/[[$iterm getMTerm] getName] drives [join [lrange $loads 0 2] {, }]"
       }
     }
   }
@@ -525,17 +815,168 @@ dict for {island cells} $islands {
     if {$net eq "NULL"} {
       continue
     }
+    set loads {}
     foreach load [$net getITerms] {
       set master [[[$load getInst] getMaster] getName]
       set pin [[$load getMTerm] getName]
       set chained [expr {([string match SDF* $master] && $pin eq "SI") || [regexp {^(BUF|HB|INV)} $master]}]
       if {[$load isInputSignal] && !$chained} {
-        lappend faults "spare_${island}_$cell/QN drives [plain [[$load getInst] getName]]/$pin"
+        lappend loads [plain [[$load getInst] getName]]/$pin
       }
+    }
+    if {[llength $loads] && [used [dict get $cells $cell]] eq "register"} {
+      waived outputs "[label $island $cell]/QN drives [join [lrange $loads 0 2] {, }], as a used register"
+      continue
+    }
+    foreach load $loads {
+      lappend faults "spare_${island}_$cell/QN drives $load"
     }
   }
 }
 verdict outputs $faults "$open logic and tie-high outputs without a load, flip-flop outputs on their chains alone"
+
+# USED GATES
+# Every input that a fix leaves unused sits on the tie that does not control its gate. That is the tie-high on
+# a NAND2 and the tie-low on a NOR2. On an AOI22 it is the tie-high beside a used partner and the tie-low on
+# both inputs of an unused pair, and on an OAI22 the tie-low beside a used partner and the tie-high on at least
+# one input of an unused pair. An XOR2 has no such value, so both its inputs must take signals.
+if {$used_file ne ""} {
+  set faults {}
+  set gates 0
+  dict for {island cells} $islands {
+    dict for {cell inst} $cells {
+      if {[used $inst] ne "gate" || [[$inst getMaster] getName] ne [dict get $mix_master $cell]} {
+        continue
+      }
+      incr gates
+      set name [label $island $cell]
+      set gate [string toupper [dict get $mix_class $cell]]
+      set level {}
+      set tie {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend faults "$name/$pin is open"
+          dict set level $pin open
+        } elseif {[dict exists $tie_of $net]} {
+          lassign [dict get $tie_of $net] owner value
+          if {$owner != $island} {
+            lappend faults "$name/$pin is on [net_text $net], a tie of island $owner"
+          }
+          dict set level $pin $value
+          dict set tie $pin "tie-$value [net_text $net]"
+        } else {
+          dict set level $pin signal
+          if {![dict exists $fix_nets $net]} {
+            lappend faults "$name/$pin is on [net_text $net], which the list does not give as a net of the fix"
+          }
+        }
+      }
+      if {"signal" ni [dict values $level]} {
+        lappend faults "$name takes no signal on [join [dict keys $level] {, }]"
+      }
+
+      # Pins whose other tie controls the gate, with the tie that they need
+      set needed {}
+      switch $gate {
+        NAND2 {
+          set needed {A high B high}
+        }
+        NOR2 {
+          set needed {A low B low}
+        }
+        XOR2 {
+          dict for {pin value} $level {
+            if {$value in {low high}} {
+              lappend faults "$name/$pin is on the [dict get $tie $pin], but an XOR2 has no input value that leaves it\
+                unused"
+            }
+          }
+        }
+        AOI22 - OAI22 {
+          set partner_tie [expr {$gate eq "AOI22" ? "high" : "low"}]
+          foreach {first second} {A1 A2 B1 B2} {
+            set pair [list [dict get $level $first] [dict get $level $second]]
+            if {"open" in $pair} {
+              continue
+            }
+            if {[lindex $pair 0] eq "signal" && [lindex $pair 1] ne "signal"} {
+              dict set needed $second $partner_tie
+            } elseif {[lindex $pair 1] eq "signal" && [lindex $pair 0] ne "signal"} {
+              dict set needed $first $partner_tie
+            } elseif {"signal" in $pair} {
+              continue
+            } elseif {$gate eq "AOI22" && $pair eq {high high}} {
+              lappend faults "$name/$first and $second are both on the [dict get $tie $first], which controls the AOI22"
+            } elseif {$gate eq "AOI22" && "high" in $pair} {
+              set pin [expr {[lindex $pair 0] eq "high" ? $first : $second}]
+              lappend faults "$name/$pin is on the [dict get $tie $pin], but an unused AOI22 pair stays on the tie-low"
+            } elseif {$gate eq "OAI22" && $pair eq {low low}} {
+              lappend faults "$name/$first and $second are both on the [dict get $tie $first], which controls the OAI22"
+            }
+          }
+        }
+      }
+      dict for {pin value} $needed {
+        if {[dict exists $level $pin] && [dict get $level $pin] in {low high} && [dict get $level $pin] ne $value} {
+          lappend faults "$name/$pin is on the [dict get $tie $pin], which controls the $gate"
+        }
+      }
+
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend faults "$name/$pin is open"
+          continue
+        }
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+          incr loads [$load isInputSignal]
+        }
+        if {!$loads} {
+          lappend faults "$name/$pin drives [net_text $net], which has no load"
+        }
+        if {![dict exists $fix_nets $net]} {
+          lappend faults "$name/$pin drives [net_text $net], which the list does not give as a net of the fix"
+        }
+      }
+    }
+  }
+  verdict "used gates" $faults "$gates used gates, every unused input on the tie that does not control it, every\
+    output on a net of the fix"
+
+  # USED REGISTERS
+  # A spare flip-flop in use takes its register's data and drives its output, both nets of the fix.
+  set faults {}
+  set registers 0
+  dict for {inst entry} $flops {
+    lassign $entry island cell
+    if {[used $inst] ne "register"} {
+      continue
+    }
+    incr registers
+    foreach pin {D QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        lappend faults "[label $island $cell]/$pin is open"
+      } elseif {[dict exists $tie_of $net]} {
+        lappend faults "[label $island $cell]/$pin is still on the tie [net_text $net]"
+      } elseif {![dict exists $fix_nets $net]} {
+        lappend faults "[label $island $cell]/$pin is on [net_text $net], which the list does not give as a net of the fix"
+      }
+    }
+  }
+  verdict "used registers" $faults "$registers spare flip-flop[expr {$registers == 1 ? "" : "s"}] in use under\
+    register names, data and output on nets of the fix"
+}
 
 # SCAN ENABLE
 # SE must come from the scan_en port through buffers, and through an even count of inverters if any.
@@ -558,7 +999,7 @@ dict for {inst entry} $flops {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$port ne "scan_en" || $inversions % 2} {
-    lappend faults "spare_${island}_$cell/SE is not on the scan_en tree"
+    lappend faults "[label $island $cell]/SE is not on the scan_en tree"
   }
 }
 verdict "scan enable" $faults "[dict size $flops] spare flip-flops with SE on the scan_en tree"
@@ -635,12 +1076,12 @@ set stitched 0
 dict for {inst entry} $flops {
   lassign $entry island cell source
   if {![dict exists $chain_of $inst]} {
-    lappend faults "spare_${island}_$cell is in no chain"
+    lappend faults "[label $island $cell] is in no chain"
     continue
   }
   lassign [dict get $chain_of $inst] chain position
   if {[dict get $chain_ports $chain] ne [list [lindex $source 0]]} {
-    lappend faults "spare_${island}_$cell on [lindex $source 0] lies in chain $chain, which runs on\
+    lappend faults "[label $island $cell] on [lindex $source 0] lies in chain $chain, which runs on\
       {[dict get $chain_ports $chain]}"
     continue
   }
@@ -649,19 +1090,37 @@ dict for {inst entry} $flops {
 verdict "scan chains" $faults "$stitched spare flip-flops in chains of their own clock, $chain_count chains traced"
 
 # DONT_TOUCH
-# Logic spares and ties are kept from repair, and the flip-flops are left free for later tree repair.
+# Logic spares and ties are kept from repair, and the flip-flops are left free for later tree repair. A fix
+# session holds every cell that it leaves unchanged, spare flip-flops too, and no tree repair follows a
+# metal-only fix, so such flip-flops are printed and let pass.
 set faults {}
+set kept 0
+set held {}
 dict for {island cells} $islands {
   dict for {cell inst} $cells {
     set flop [string match dff_* $cell]
     if {$flop && [$inst isDoNotTouch]} {
-      lappend faults "spare_${island}_$cell is a flip-flop with dont_touch"
+      if {$used_file ne ""} {
+        lappend held [label $island $cell]
+      } else {
+        lappend faults "spare_${island}_$cell is a flip-flop with dont_touch"
+      }
     } elseif {!$flop && ![$inst isDoNotTouch]} {
-      lappend faults "spare_${island}_$cell has no dont_touch"
+      if {[used $inst] ne ""} {
+        waived dont_touch "[label $island $cell] has none, as a used [used $inst]"
+      } else {
+        lappend faults "spare_${island}_$cell has no dont_touch"
+      }
+    } elseif {!$flop} {
+      incr kept
     }
   }
 }
-verdict dont_touch $faults "on [expr {$spare_count - [dict size $flops]}] logic and tie cells, on none of\
+if {[llength $held]} {
+  waived dont_touch "[llength $held] spare flip-flop[expr {[llength $held] == 1 ? "" : "s"}] with the fix session's\
+    dont_touch: [join $held {, }]"
+}
+verdict dont_touch $faults "on $kept logic and tie cells, on [expr {[llength $held] ? [llength $held] : "none"}] of\
   [dict size $flops] flip-flops"
 
 # KEEP-OUTS
@@ -688,7 +1147,7 @@ dict for {island cells} $islands {
     foreach keepout $keepouts {
       lassign $keepout what lx ly ux uy
       if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
-        lappend faults [format "spare_%d_%s lies in the %s at %.3f %.3f %.3f %.3f" $island $cell $what \
+        lappend faults [format "%s lies in the %s at %.3f %.3f %.3f %.3f" [label $island $cell] $what \
           [um $lx] [um $ly] [um $ux] [um $uy]]
       }
     }
@@ -701,6 +1160,10 @@ puts ""
 puts [format "%-46s %s" islands "[dict size $islands] ([llength $full] of the full mix)"]
 foreach class $classes {
   puts [format "%-46s %d" "  $class" [expr {[dict exists $class_counts $class] ? [dict get $class_counts $class] : 0}]]
+}
+if {$used_file ne ""} {
+  puts [format "%-46s %d" "used spares" [dict size $used_role]]
+  puts [format "%-46s %d" "islands with every class unused" [llength $whole]]
 }
 puts [format "%-46s %d" "spare flip-flops" [dict size $flops]]
 foreach kind [lsort [dict keys $kind_counts]] {

@@ -22,6 +22,35 @@ proc plain {name} {
   string map {\\ {}} $name
 }
 
+# USED SPARES
+# The spares that a metal-only fix used are left out of the list, found by their spare name or their name now.
+set used_file [expr {[info exists env(SPARE_USED)] ? $env(SPARE_USED) : ""}]
+set used {}
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    fail "no used list $used_file (SPARE_USED)"
+  }
+  set stream [open $used_file]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
+    }
+    lassign $fields kind spare now use
+    if {$kind eq "net" && [llength $fields] == 2} {
+      continue
+    }
+    if {$kind ne "spare" || [llength $fields] != 4 || $use ni {gate tie register}} {
+      fail "line $number of $used_file is no spare or net record: [string trim $line]"
+    }
+    dict set used $spare 1
+    dict set used $now 1
+  }
+  close $stream
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -117,7 +146,12 @@ proc column_of {x count} {
 # SPARE CELLS
 set cell_order {inv_0 inv_1 buf_0 buf_1 nand_0 nand_1 nor_0 nor_1 aoi oai xor hold dff_0 dff_1 tie_low tie_high}
 set spares {}
+set left_out 0
 foreach inst [$block getInsts] {
+  if {[dict exists $used [plain [$inst getName]]]} {
+    incr left_out
+    continue
+  }
   if {[regexp {^spare_(\d+)_(\w+)$} [plain [$inst getName]] -> island cell]} {
     set rank [lsearch -exact $cell_order $cell]
     lappend spares [list [scan $island %d] [expr {$rank < 0 ? [llength $cell_order] : $rank}] $cell $inst]
@@ -176,5 +210,6 @@ foreach row $rows {
   puts $stream [string trimright [join [lmap width $widths field $row { format %-*s $width $field }] "  "]]
 }
 close $stream
-puts "spare list: [expr {[llength $rows] - 1}] cells of [dict size $islands] islands, $flop_count flip-flops,\
+set used_text [expr {$used_file eq "" ? "," : ", $left_out used spares left out,"}]
+puts "spare list: [expr {[llength $rows] - 1}] cells of [dict size $islands] islands, $flop_count flip-flops$used_text\
   in $env(SPARE_LIST)"

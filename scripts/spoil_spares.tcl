@@ -40,6 +40,20 @@ proc move_pin {iterm net} {
   }
 }
 
+# Level of the tie that drives a net, or nothing for a signal.
+proc tie_level {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} $master -> level]} {
+      return [expr {$level eq "LO" ? "low" : "high"}]
+    }
+  }
+  return ""
+}
+
 set islands {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_(\w+)$} [plain [$inst getName]] -> island cell]} {
@@ -234,8 +248,70 @@ switch $env(SPOIL) {
     puts "unstitching [plain [$flop getName]]"
     [$flop findITerm SI] disconnect
   }
+  controlling {
+    # UNUSED INPUT ON ITS CONTROLLING TIE
+    # The first used gate of the list with an unused input beside a used one has that input moved onto the tie
+    # of its island that controls the gate, as a fix that forgot it would leave it.
+    if {![info exists env(SPARE_USED)] || ![file readable $env(SPARE_USED)]} {
+      error "no used list (SPARE_USED)"
+    }
+    set gates {}
+    set stream [open $env(SPARE_USED)]
+    foreach line [split [read $stream] \n] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[lindex $fields 0] eq "spare" && [lindex $fields 3] eq "gate"} {
+        lappend gates [lindex $fields 2]
+      }
+    }
+    close $stream
+    set found {}
+    foreach inst [$block getInsts] {
+      set name [plain [$inst getName]]
+      if {$name in $gates} {
+        dict set found $name $inst
+      }
+    }
+
+    # Pin, its partner in the gate and the tie that controls the gate
+    set controls {
+      NAND2x1_ASAP7_75t_R {A B low B A low}
+      NOR2x1_ASAP7_75t_R {A B high B A high}
+      AOI22x1_ASAP7_75t_R {A1 A2 low A2 A1 low B1 B2 low B2 B1 low}
+      OAI22x1_ASAP7_75t_R {A1 A2 high A2 A1 high B1 B2 high B2 B1 high}
+    }
+    set choice ""
+    foreach name $gates {
+      if {$choice ne "" || ![dict exists $found $name] || ![regexp {^spare_(\d+)_} $name -> island]} {
+        continue
+      }
+      set inst [dict get $found $name]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $controls $master]} {
+        continue
+      }
+      foreach {pin partner level} [dict get $controls $master] {
+        set current [tie_level [[$inst findITerm $pin] getNet]]
+        if {$choice eq "" && $current ni [list "" $level] && [tie_level [[$inst findITerm $partner] getNet]] eq ""} {
+          set choice [list $inst $pin $level [scan $island %d]]
+        }
+      }
+    }
+    if {$choice eq ""} {
+      error "no used NAND2, NOR2, AOI22 or OAI22 in the list has an input on a tie beside a used one"
+    }
+    lassign $choice inst pin level island
+    set tie [dict get $islands $island [expr {$level eq "low" ? "tie_low" : "tie_high"}]]
+    set output [$tie findITerm [expr {$level eq "low" ? "L" : "H"}]]
+    if {[$output getNet] eq "NULL"} {
+      move_pin $output [odb::dbNet_create $block spare_${island}_high]
+    }
+    set iterm [$inst findITerm $pin]
+    puts "moving [plain [$inst getName]]/$pin from [plain [[$iterm getNet] getName]] onto\
+      [plain [[$output getNet] getName]], the tie-$level that controls it"
+    move_pin $iterm [$output getNet]
+  }
   default {
-    error "SPOIL must be island, load, clock or chain, not $env(SPOIL)"
+    error "SPOIL must be island, load, clock, chain or controlling, not $env(SPOIL)"
   }
 }
 

@@ -5,21 +5,26 @@ SPARE_RESULTS ?= build/$(DESIGN)_1_2
 SPARE_DB ?= $(SPARE_RESULTS)/6_final.odb
 SPARE_WORK ?= build/spares_work
 SPARE_LIST ?= $(SPARE_RESULTS)/views/$(DESIGN)_spares.txt
+# A metal-only fix writes the list of spares it used, which the check and the list then read. Left empty, every
+# spare is judged as the 1.2 ECO placed it.
+SPARE_USED ?=
 # A database is only read and measured, so four threads are ample beside the flow's own runs.
-spare-check spare-check-fails spare-list: FLOW_THREADS = 4
+spare-check spare-check-fails spare-check-used-fails spare-list: FLOW_THREADS = 4
 
-.PHONY: spare-check spare-check-fails spare-list
+.PHONY: spare-check spare-check-fails spare-check-used-fails spare-list
 
 spare-check:
 	@mkdir -p $(SPARE_WORK)
-	SPARE_DB=$(SPARE_DB) $(call run_layout,scripts/check_spares.tcl) 2>&1 | tee $(SPARE_WORK)/check_spares.log
+	SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) $(call run_layout,scripts/check_spares.tcl) 2>&1 \
+	  | tee $(SPARE_WORK)/check_spares.log
 
 # $(1) kind of spoil, $(2) name of the spoiled copy, $(3) expected FAIL line
 define spare_check_fails
-	SPARE_DB=$(SPARE_DB) SPOIL=$(1) SPOIL_DB=$(SPARE_WORK)/$(2).odb $(call run_layout,scripts/spoil_spares.tcl) \
-	  > $(SPARE_WORK)/spoil_$(2).log 2>&1 || { tail -5 $(SPARE_WORK)/spoil_$(2).log; exit 1; }
+	SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) SPOIL=$(1) SPOIL_DB=$(SPARE_WORK)/$(2).odb \
+	  $(call run_layout,scripts/spoil_spares.tcl) > $(SPARE_WORK)/spoil_$(2).log 2>&1 \
+	  || { tail -5 $(SPARE_WORK)/spoil_$(2).log; exit 1; }
 	grep -E '^(removing|loading|moving|unstitching) ' $(SPARE_WORK)/spoil_$(2).log
-	if SPARE_DB=$(SPARE_WORK)/$(2).odb $(call run_layout,scripts/check_spares.tcl) \
+	if SPARE_DB=$(SPARE_WORK)/$(2).odb SPARE_USED=$(SPARE_USED) $(call run_layout,scripts/check_spares.tcl) \
 	    > $(SPARE_WORK)/check_$(2).log 2>&1; then \
 	  grep -E '^(PASS|FAIL) ' $(SPARE_WORK)/check_$(2).log; echo "spare check passed on $(2).odb"; exit 1; \
 	fi
@@ -35,7 +40,18 @@ spare-check-fails:
 	$(call spare_check_fails,clock,wrong_clock,clocks:)
 	$(call spare_check_fails,chain,unstitched,scan chains:)
 
+# With a used list, the check must fail on a copy where an unused input of a used gate is on the tie that
+# controls the gate, and name that very pin.
+controlling_fail := used gates: [^ ]+/[A-Z0-9]+ is on the tie-(low|high) [^ ]+, which controls the (NAND2|NOR2|AOI22|OAI22)$$
+
+spare-check-used-fails:
+	@test -n "$(SPARE_USED)" || { echo "FAIL spare-check-used-fails: no used list (SPARE_USED)"; exit 1; }
+	@mkdir -p $(SPARE_WORK)
+	$(call spare_check_fails,controlling,controlling_tie,$(controlling_fail))
+	pin=$$(sed -n 's/^moving \([^ ]*\) from .*/\1/p' $(SPARE_WORK)/spoil_controlling_tie.log); \
+	  test -n "$$pin" && grep -qF "FAIL used gates: $$pin is on the tie-" $(SPARE_WORK)/check_controlling_tie.log
+
 spare-list:
 	@mkdir -p $(SPARE_WORK)
-	SPARE_DB=$(SPARE_DB) SPARE_LIST=$(SPARE_LIST) $(call run_layout,scripts/spare_list.tcl) 2>&1 \
-	  | tee $(SPARE_WORK)/spare_list.log
+	SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) SPARE_LIST=$(SPARE_LIST) $(call run_layout,scripts/spare_list.tcl) \
+	  2>&1 | tee $(SPARE_WORK)/spare_list.log
