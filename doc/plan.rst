@@ -669,3 +669,125 @@ A later metal-only fix
   leaves alone, and the fix's own script compares them.
 
 The rehearsal of such a fix is run r19.
+
+Release 1.3
+-----------
+
+Release 1.3 adds CONTROL bit 3, ``flag_empty``, and the REVISION register
+(doc/interface.rst, "Empty-strobe flag and revision"). It is the first change
+of function made in the metal layers alone: the base layers are those of
+1.2, every 1.2 cell, spare and fill cell stays where it is with its master,
+and only V1, M2 to M7 and their vias change. Releases 1.0 to 1.2 stay
+buildable and signed off as they are. References such as (TR2) are rows of
+the release 1.3 review in doc/design_review.rst.
+
+Logical change
+~~~~~~~~~~~~~~
+
+The RTL grows ``control`` at the top and the snapshot and the copy at index
+35, so no 1.2 register is renamed or re-indexed (``eco/rtl_1_3.patch``). The
+netlist change is written by hand against the 1.2 netlist in
+``eco/revision_patch.txt``: 24 taps of 1.2 nets, each with the pin that must
+still drive it, three registers and 24 gates. Equivalence with the 1.3 RTL,
+not the table, is the proof that the change is right.
+
+=========================  ======================================================
+part                       gates and taps
+=========================  ======================================================
+``control[3]``             NAND2 of ring data bit 3 and the ring reset's
+                           inverse, then an AOI22 select between it and the
+                           register on CONTROL's own load and hold nets, so the
+                           synchronous reset and the write enable are those of
+                           bits 2:0
+``snapshot[35]``           one OAI22 select on the snapshot's capture and hold
+                           nets; no reset
+``copy[35]``               NAND2 of the copy's load and the clear's inverse, and
+                           an OAI22 that loads ``snapshot[35]``, holds, or clears
+                           (TR4)
+condition 4                NOR2 of ``~strobe_empty`` and the copy's QN gives
+                           mask 0 with the flag set, and a NOR2 and an INV OR it
+                           into the mismatch term ahead of the OA211 that feeds
+                           ``event_mismatch``. The accept cone gets no load.
+CONTROL read bit 3         NAND2 of the byte-2 capture and the CONTROL decode,
+                           and an OAI22 that ORs it with the register into the
+                           output of the 1.1 select of STATUS bit 3 (TR5)
+REVISION                   the address 0x04 decode in four gates from the 1.2
+                           decode nets, ORed into ``read_low[0]``,
+                           ``read_low[1]`` and, through the response select, into
+                           ``out_data[0]`` for bit 8
+=========================  ======================================================
+
+A NOR2 may be built on an AOI22 with A2 and B2 on the island's tie-high, and
+a NAND2 on an OAI22 with A2 and B2 on the tie-low. Every other input of a
+used gate is named by the table, and the stage stops on one that is not.
+
+No REVISION bit is an output of a tie. Bits 0, 1 and 8 are the address
+decode itself, gated by the read capture, and the zeros are the 1.2 read
+paths unchanged (TR6). A later metal release changes the minor number by
+wiring, not by a tie move: a bit that becomes 0 moves its ``read_low`` D pin
+back to the 1.2 net, and a bit that becomes 1 costs a NOR2 and an INV fed
+from ``eco13_revision_take``. Building all eight minor bits for a tie move
+now would cost about 16 more gates, which the north-west corner cannot
+spare (see below), so it is not done.
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+Before the change the stage reads the setup slack at SS and the hold slack
+at FF through every tap and moved pin on the 1.2 parasitics. The clk paths
+that the fix touches have 240 ps (the copy's load, ``_78673_``) to 498 ps
+of setup slack, and the ring paths over 5 ns, so no island is ruled out by
+timing.
+
+* The three flip-flops take single spares, the nearest on the register's
+  clock and ungated leaf: ``control[3]`` and ``copy[35]`` island 3, and
+  ``snapshot[35]`` island 1, 32 um south, since island 3 has the only other
+  single ``ring_clk`` spare nearby. The ``ring_clk`` pair of island 2 and the
+  ``clk`` pair of island 4 stay whole (TR2). Each takes its register's name
+  as the 1.3 netlist writes it.
+* Gates are taken first in the table's order, nearest the mean of the pins
+  they join, with the condition-4 and copy gates first, which puts them on
+  island 4 beside ``event_mismatch`` (TR1). Pairs of gates then swap spares
+  while that shortens the sum of their connections.
+* Spares come from the west strip (x below 14 um) alone. The last spare of
+  a class in an island is taken only if every cell within 30 um of it keeps
+  another island of that class within the spare check's reach. Islands 2 to
+  4 are the only ones within 15 um of the ring node, so the guard keeps one of
+  each class on island 4 and sends eight ring-clock gates to islands 1 and 0,
+  up to 57 um away. At ``ring_clk``'s 10 ns period that wire costs nothing.
+* ``spare_2_inv_0`` is set aside. Its output pin can be reached only across
+  the CLK via of the register it abuts, and a first route moved that via.
+
+Physical rules
+~~~~~~~~~~~~~~
+
+The fix follows the rules for a later metal-only fix above. The stage
+(``eco/revision_eco.tcl``) runs on a copy of the routed 1.2 database with
+its fill, places nothing, holds every cell and net it does not change with
+``dont_touch`` while it runs, and puts the 1.2 marks back before it writes,
+so unused spare flip-flops stay free for a later tree repair. Only the
+changed nets lose their wires. Each starts again from its pins' own V1
+vias, so a pin that moves keeps its via and only pins that were open get new
+ones, and the router works on M2 to M7. The stage stops if a cell moved, a
+shape on M1, M8 or M9 changed other than a V1 pad inside its own pin, a
+supply wire changed, a register left its column, the router left a
+violation, or a new link misses setup or the flow's 6 ps hold margin at FF in
+either mode on extracted parasitics (TR8). Hold needed neither a spare delay
+cell nor a longer route.
+
+The spare check and the spare list read the fix's list of used spares
+(``spares_used.txt``) (TR3). A used gate passes when each unused input is on
+its non-controlling tie and its output drives only the fix's nets, a renamed
+flip-flop is matched through the list, and reach, islands per column and
+pairs are measured over unused spares. ``scripts/compare_masks.py`` lists
+which of V1 to M7 differ from 1.2 and finds every other layer equal.
+
+Estimate
+~~~~~~~~
+
+The architecture expected three flip-flops and about 25 gates. The table
+has 24 gates. About 60 nets are rerouted, against the goal of 300. Release
+1.3's sign-off compares it with the routed 1.2 database: ``base_layers``,
+ports, pins, pin order, outline and clock tree are kept, with the three
+renamed flip-flops listed, and the wires of M1, M8, M9, V7 and V8 under
+``layers``.

@@ -110,6 +110,7 @@ proc clock_source {net} {
 # Taps, registers, gates and moved pins, read from the fix's own table.
 set taps {}
 set avoided {}
+set site {}
 set registers {}
 set gates {}
 set moves {}
@@ -141,6 +142,9 @@ foreach line [split [read $stream] \n] {
     }
     avoid {
       lappend avoided [lindex $fields 1]
+    }
+    site {
+      set site [lrange $fields 1 4]
     }
     default {
       error "unknown line in $env(REVISION_PATCH): $line"
@@ -183,6 +187,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Only islands whose centre lies inside the fix's site give spares.
+proc in_site {island} {
+  if {![llength $::site]} {
+    return 1
+  }
+  lassign $::site lx ly ux uy
+  lassign [dict get $::island_centre $island] x y
+  expr {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy}
+}
+
 proc free_spare {inst island} {
   set low [$::block findNet spare_${island}_low]
   foreach iterm [$inst getITerms] {
@@ -208,6 +222,73 @@ set substitutes {NOR2 {AOI22 {A A1 B B1} {A2 high B2 high}} NAND2 {OAI22 {A A1 B
 set used {}
 set place {}
 
+# REACH OF THE SPARES LEFT
+# A later fix must still find every class within the spare check's reach of every cell, measured from the
+# centre of an island's box. A spare that is the last unused one of its class in its island is taken only if
+# every cell near that island keeps another island of the class within reach.
+set reach_limit 30.0                  ;# um, Manhattan, as the spare check measures
+set classes {INVx1 inverter BUFx2 buffer NAND2x1 nand2 NOR2x1 nor2 AOI22x1 aoi22 OAI22x1 oai22 XOR2x1 xor
+  HB1xp67 hold SDFHx1 flip-flop}
+proc spare_class {inst} {
+  regexp {^([^_]+)_ASAP7} [[$inst getMaster] getName] -> cell
+  expr {[dict exists $::classes $cell] ? [dict get $::classes $cell] : ""}
+}
+set island_centre {}
+set offered {}
+dict for {island cells} $islands {
+  set points [lmap inst [dict values $cells] { centre $inst }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  dict set island_centre $island [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+  foreach inst [dict values $cells] {
+    if {[set class [spare_class $inst]] ne ""} {
+      dict incr offered "$island $class"
+    }
+  }
+}
+set cell_points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp $physical_pattern [$master getName]]} {
+    continue
+  }
+  lappend cell_points [centre $inst]
+}
+
+proc reach_kept {inst island} {
+  set class [spare_class $inst]
+  if {$class eq "" || [dict get $::offered "$island $class"] > 1} {
+    return 1
+  }
+  lassign [dict get $::island_centre $island] ix iy
+  set others [lmap {other count} $::offered {
+    lassign $other number kind
+    expr {$kind eq $class && $number != $island && $count > 0 ? [dict get $::island_centre $number] : [continue]}
+  }]
+  foreach point $::cell_points {
+    lassign $point x y
+    if {abs($x - $ix) + abs($y - $iy) > $::reach_limit} {
+      continue
+    }
+    set nearest Inf
+    foreach other $others {
+      set nearest [expr {min($nearest, abs($x - [lindex $other 0]) + abs($y - [lindex $other 1]))}]
+    }
+    if {$nearest > $::reach_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc take {inst island entry} {
+  dict set ::used $inst [concat $island $entry]
+  if {[set class [spare_class $inst]] ne ""} {
+    dict incr ::offered "$island $class" -1
+  }
+}
+
 # CHOICE OF THE FLIP-FLOPS
 # The nearest free single spare on the register's clock, ungated, to the 1.2 register named beside it.
 dict for {name entry} $registers {
@@ -219,7 +300,8 @@ dict for {name entry} $registers {
       continue
     }
     dict for {cell inst} $cells {
-      if {![string match dff_* $cell] || [dict exists $used $inst] || ![free_spare $inst $island]} {
+      if {![string match dff_* $cell] || [dict exists $used $inst] || ![in_site $island] || ![free_spare $inst $island]
+          || ![reach_kept $inst $island]} {
         continue
       }
       if {[clock_source [[$inst findITerm CLK] getNet]] ne [list $clock ungated]} {
@@ -235,7 +317,7 @@ dict for {name entry} $registers {
     error "no free single spare flip-flop on ungated $clock for $register"
   }
   lassign $best reach inst island
-  dict set used $inst [list $island register $register]
+  take $inst $island [list register $register]
   dict set place $name [centre $inst]
   dict set registers $name [list $register $clock $near $inst $island]
   puts [format "register %-36s spare %-16s island %-3s %5.1f um from %s" $register [$inst getName] $island $reach $near]
@@ -267,8 +349,8 @@ proc move_point {pin} {
 }
 
 # CHOICE OF THE GATES
-# Each gate takes the free spare nearest the mean of the pins it joins that are placed by now, in the order of
-# the table, so the condition-4 gates are chosen ahead of the ring node's read path.
+# Each gate first takes the free spare nearest the mean of the pins it joins that are placed by now, in the
+# order of the table, so the condition-4 gates are chosen ahead of the ring node's read path.
 dict for {name entry} $gates {
   lassign $entry function inputs
   set points {}
@@ -294,7 +376,7 @@ dict for {name entry} $gates {
   set best ""
   dict for {island cells} $islands {
     dict for {cell inst} $cells {
-      if {[dict exists $used $inst] || [string match dff_* $cell] || [$inst getName] in $avoided} {
+      if {[dict exists $used $inst] || [string match dff_* $cell] || [$inst getName] in $avoided || ![in_site $island]} {
         continue
       }
       foreach {kind master penalty} $choices {
@@ -302,9 +384,13 @@ dict for {name entry} $gates {
           continue
         }
         set score [expr {[distance $target [centre $inst]] + $penalty}]
-        if {$best eq "" || $score < [lindex $best 0]} {
-          set best [list $score $inst $island $kind]
+        if {$best ne "" && $score >= [lindex $best 0]} {
+          continue
         }
+        if {![reach_kept $inst $island]} {
+          continue
+        }
+        set best [list $score $inst $island $kind]
       }
     }
   }
@@ -312,6 +398,86 @@ dict for {name entry} $gates {
     error "no free spare for gate $name ($function)"
   }
   lassign $best score inst island kind
+  dict set gates $name [list $function $inputs $inst $island $kind]
+  take $inst $island [list gate $name]
+  dict set place $name [centre $inst]
+}
+
+# EXCHANGES
+# The first choice can leave a gate far from its pins while a later one sits near its own. Two gates swap
+# their spares while that shortens the sum of the distances from each gate to every pin it joins, so the
+# same spares stay in use and the reach of the rest is unchanged.
+proc kind_on {function inst} {
+  set master [[$inst getMaster] getName]
+  if {[dict get $::masters $function] eq $master} {
+    return $function
+  }
+  if {[dict exists $::substitutes $function]} {
+    set other [lindex [dict get $::substitutes $function] 0]
+    if {[dict get $::masters $other] eq $master} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc connection_length {} {
+  set total 0.0
+  dict for {name entry} $::gates {
+    set here [dict get $::place $name]
+    foreach source [dict values [lindex $entry 1]] {
+      if {$source ni {low high}} {
+        set total [expr {$total + [distance $here [source_point $source]]}]
+      }
+    }
+  }
+  foreach move $::moves {
+    lassign $move pin source
+    set total [expr {$total + [distance [move_point $pin] [dict get $::place $source]]}]
+  }
+  return $total
+}
+
+set length [connection_length]
+puts [format "gates: %.1f um of connections as first chosen" $length]
+set names [dict keys $gates]
+set swapped 1
+while {$swapped} {
+  set swapped 0
+  foreach first $names {
+    foreach second $names {
+      if {$first >= $second} {
+        continue
+      }
+      lassign [dict get $gates $first] first_function first_inputs first_inst first_island
+      lassign [dict get $gates $second] second_function second_inputs second_inst second_island
+      set first_kind [kind_on $first_function $second_inst]
+      set second_kind [kind_on $second_function $first_inst]
+      if {$first_kind eq "" || $second_kind eq ""} {
+        continue
+      }
+      set saved $place
+      dict set place $first [centre $second_inst]
+      dict set place $second [centre $first_inst]
+      set trial [connection_length]
+      if {$trial < $length - 0.01} {
+        dict set gates $first [list $first_function $first_inputs $second_inst $second_island $first_kind]
+        dict set gates $second [list $second_function $second_inputs $first_inst $first_island $second_kind]
+        dict set used $first_inst [list $first_island gate $second]
+        dict set used $second_inst [list $second_island gate $first]
+        set length $trial
+        set swapped 1
+      } else {
+        set place $saved
+      }
+    }
+  }
+}
+puts [format "gates: %.1f um of connections after the exchanges" $length]
+
+# A gate on a substitute cell has its inputs mapped to that cell's pins, with the spare pins on their ties.
+dict for {name entry} $gates {
+  lassign $entry function inputs inst island kind
   if {$kind ne $function} {
     lassign [dict get $substitutes $function] - pins ties
     set mapped {}
@@ -321,10 +487,14 @@ dict for {name entry} $gates {
     set inputs [dict merge $mapped $ties]
   }
   dict set gates $name [list $function $inputs $inst $island $kind]
-  dict set used $inst [list $island gate $name]
-  dict set place $name [centre $inst]
-  puts [format "gate %-18s %-6s spare %-18s island %-3s %5.1f um from its pins%s" $name $function [$inst getName] \
-    $island [distance $target [centre $inst]] [expr {$kind ne $function ? " (as $kind)" : ""}]]
+  set points [lmap source [dict values $inputs] { expr {$source in {low high} ? [continue] : [source_point $source]} }]
+  foreach move $moves {
+    if {[lindex $move 1] eq $name} {
+      lappend points [move_point [lindex $move 0]]
+    }
+  }
+  puts [format "gate %-18s %-6s spare %-18s island %-3s %5.1f um from the mean of its pins%s" $name $function \
+    [$inst getName] $island [distance [mean $points] [centre $inst]] [expr {$kind ne $function ? " (as $kind)" : ""}]]
 }
 
 # SLACK BEFORE THE CHANGE

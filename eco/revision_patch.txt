@@ -32,6 +32,10 @@ register control_3     u_ring_node/control[3]$_DFFE_PP_     ring_clk  u_ring_nod
 register snapshot_35   u_ring_node/snapshot[35]$_DFFE_PP_   ring_clk  u_ring_node/snapshot[34]$_DFFE_PP_
 register copy_35       u_core_config/copy[35]$_DFFE_PP_     clk       u_core_config/copy[34]$_DFFE_PP_
 
+# SITE
+# Spares come from the west strip of the ring node, the core configuration and the command checks (um).
+site 0 0 14 80
+
 # SPARES SET ASIDE
 # The output of spare_2_inv_0 can only be reached across the CLK via of event_acknowledge[1], which abuts it,
 # and the router moved that via when the inverter was used.

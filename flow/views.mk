@@ -58,9 +58,10 @@ $(VIEWS)/slice_placement.tcl: scripts/slice_placement.tcl
 	cp $< $@
 
 # NOTES
+# VIEW_NOTES_OPTIONS can name the reference registers (--references FILE) and a spare list (--spares NAME).
 $(VIEWS)/notes.txt: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_chains.txt \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEW_SCRIPTS) scripts/view_notes.py
-	$(PYTHON_EXE) scripts/view_notes.py $(VIEWS) $(DESIGN) $@
+	$(PYTHON_EXE) scripts/view_notes.py $(VIEWS) $(DESIGN) $@ $(VIEW_NOTES_OPTIONS)
 
 # READ-BACK
 # Each view is read once more as the top will read it: the abstract and each model around a small top in the

@@ -70,6 +70,13 @@ def latency_ports(path):
 
 def main():
     views, design, notes = Path(sys.argv[1]), sys.argv[2], sys.argv[3]
+    options = dict(zip(sys.argv[4::2], sys.argv[5::2]))
+    references = {}
+    if "--references" in options:
+        for line in Path(options["--references"]).read_text().splitlines():
+            if line.strip() and not line.lstrip().startswith("#"):
+                clock, pin = line.split(None, 1)
+                references[clock] = pin.strip("{} ").replace("\\", "")
     facts = gds_facts(views / f"{design}.gds", lef_macros(os.environ["MACRO_LEFS"].split()))
     chains = re.findall(r"^chain (\d+) clock (\S+) length (\d+) inverting (\d)", (views / f"{design}_chains.txt").read_text(), re.M)
     size = re.search(r"SIZE (\S+) BY (\S+) ;", (views / f"{design}.lef").read_text())
@@ -87,6 +94,8 @@ def main():
     ]
     if (views / "slice_placement.tcl").exists():
         files.append(("slice_placement.tcl", "placement script of the slices"))
+    if "--spares" in options:
+        files.append((options["--spares"], "spare cells that no metal-only fix has used, by island"))
     width = max(len(name) for name, _ in files)
     lines += [f"  {name:<{width}}  {what}" for name, what in files]
 
@@ -106,6 +115,10 @@ def main():
         f"({', '.join(latency_ports(views / f'{design}_func.sdc'))}) keep the insertion delay in their arcs, so "
         "those paths must be timed with the netlist.",
         "- The constraints count the port budgets from the mean clock arrival at the registers, given as "
+        "-reference_pin, so they apply to the netlist with its parasitics, not to the models."
+        if not references else
+        "- The constraints count the port budgets from the clock arrival at the registers that release 1.0's views "
+        f"named ({', '.join(f'{clock}: {pin}' for clock, pin in sorted(references.items()))}), given as "
         "-reference_pin, so they apply to the netlist with its parasitics, not to the models.",
         "- The three SPEF files are extracted with the platform's one set of rules, so they differ only by rounding.",
     ]
