@@ -63,13 +63,13 @@ include tests/mutant_proofs.mk
 
 # SIGN-OFF
 # The whole sign-off run and the project's own scripts, from the routed layout and its views, with the proofs
-# of the mutation check's survivors, for release 1.0, the 1.1 ECO on it and the 1.2 ECO on 1.1, and then the
-# run of the metal-only rehearsal on 1.2.
+# of the mutation check's survivors, for release 1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1 and the 1.3
+# metal-only fix on 1.2. The rehearsal of 1.2 keeps a target of its own (make signoff-rehearsal).
 # SIGNOFF_ARGS passes options to the run, such as --record after a change that moves the recorded figures.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 
-signoff: gds views release-1.1-views release-1.2-views
+signoff: gds views release-1.1-views release-1.2-views release-1.3-views
 	status=0; \
 	signoff run signoff/trogon_psw.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-own || status=1; \
@@ -77,7 +77,7 @@ signoff: gds views release-1.1-views release-1.2-views
 	$(MAKE) mutant-proofs mutant-proof-fails || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
-	$(MAKE) signoff-rehearsal || status=1; \
+	$(MAKE) signoff-1.3 || status=1; \
 	exit $$status
 
 # CLOCK REPORT

@@ -107,9 +107,9 @@ release-1.3-handoff: $(REVISION_RESULTS)/6_final.def
 .PHONY: release-1.3-masks release-1.3-masks-fails
 
 release-1.3-masks: $(REVISION_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/compare_masks.py $(SPARE_RESULTS)/6_final.gds $(REVISION_RESULTS)/6_final.gds \
+	$(PYTHON_EXE) scripts/compare_masks.py $(SPARE_RESULTS)/6_final.gds $(REVISION_RESULTS)/6_final.gds --list-metal \
 	  > $(REVISION_RESULTS)/logs/masks.log 2>&1 || { tail -5 $(REVISION_RESULTS)/logs/masks.log; exit 1; }
-	grep -E '^(PASS|FAIL) masks' $(REVISION_RESULTS)/logs/masks.log
+	grep -E '^(metal |PASS masks|FAIL masks)' $(REVISION_RESULTS)/logs/masks.log
 
 release-1.3-masks-fails: $(REVISION_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds
 	! $(PYTHON_EXE) scripts/compare_masks.py $(SPARE_RESULTS)/6_final.gds $(REVISION_RESULTS)/6_final.gds \

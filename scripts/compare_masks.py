@@ -6,6 +6,8 @@ import klayout.db as db
 # GDS layers that a metal-only change may touch: V1 to V6 and M2 to M7, each with its pin, label and net
 # datatypes. Every other layer must come out as the same mask.
 METAL_CHANGE = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70}
+METAL_NAMES = {21: "V1", 20: "M2", 25: "V2", 30: "M3", 35: "V3", 40: "M4", 45: "V4", 50: "M5", 55: "V5",
+               60: "M6", 65: "V6", 70: "M7"}
 
 
 def load(path):
@@ -23,6 +25,8 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--spoil", metavar="LAYER/DATATYPE",
                         help="draw a 1 um square on this layer of the second layout before comparing")
+    parser.add_argument("--list-metal", action="store_true",
+                        help="also say which layers of V1 to M7 changed")
     args = parser.parse_args()
 
     before, before_top = load(args.before)
@@ -44,8 +48,8 @@ def main():
         sys.exit("FAIL masks: no layer to compare")
 
     store = db.DeepShapeStore()
-    changed = []
-    for number, datatype in compared:
+
+    def difference_of(number, datatype):
         regions = []
         for layout, top in ((before, before_top), (after, after_top)):
             index = layout.find_layer(number, datatype)
@@ -53,7 +57,17 @@ def main():
                 regions.append(db.Region())
             else:
                 regions.append(db.Region(top.begin_shapes_rec(index), store))
-        difference = regions[0] ^ regions[1]
+        return regions[0] ^ regions[1]
+
+    if args.list_metal:
+        for number, datatype in sorted(layer for layer in layers if layer[0] in METAL_CHANGE):
+            difference = difference_of(number, datatype)
+            state = f"changed, {difference.count()} pieces" if not difference.is_empty() else "unchanged"
+            print(f"metal {METAL_NAMES[number]} {number}/{datatype}: {state}")
+
+    changed = []
+    for number, datatype in compared:
+        difference = difference_of(number, datatype)
         if not difference.is_empty():
             box = difference.bbox()
             changed.append(f"{number}/{datatype}: {difference.count()} pieces in "

@@ -49,6 +49,9 @@ step model-1.1-fault python3 build/release_1_1/model/test_model.py --fault round
 step release-1.2-source make release-1.2-source
 step strobe-phase-1.2 make release-1.2-strobe-phase
 
+# RELEASE 1.3 SOURCES
+step release-1.3-source make release-1.3-source
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 
@@ -64,6 +67,11 @@ signoff run signoff/trogon_psw_1_2.toml --only lock,design,bench -j 4 \
     --out build/signoff/ci_function_1_2 > "$logs/function-1.2.log" 2>&1 &
 function_1_2_job=$!
 
+# The 1.3 bench, its coverage and mutants run on the 1.3 RTL.
+signoff run signoff/trogon_psw_1_3.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci_function_1_3 > "$logs/function-1.3.log" 2>&1 &
+function_1_3_job=$!
+
 step equivalence make equivalence
 step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.def \
     --out build/signoff/ci_early
@@ -72,6 +80,8 @@ wait $function_1_1_job
 record function-1.1 $?
 wait $function_1_2_job
 record function-1.2 $?
+wait $function_1_3_job
+record function-1.3 $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

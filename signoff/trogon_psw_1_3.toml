@@ -70,8 +70,8 @@ reason = "the snapshot is held while the acknowledge is high, and the core loads
 start = "$start/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "M8", "M9", "V7", "V8"]
-except = ["u_ring_node/control[3]*", "u_ring_node/snapshot[35]*", "u_core_config/copy[35]*"]
-reason = "spare flip-flops of 1.2 renamed to the new registers control[3], snapshot[35] and copy[35]; each keeps its cell, place, clock leaf and scan link"
+except = ["u_ring_node/control[3]*", "u_ring_node/snapshot[35]*", "u_core_config/copy[35]*", "spare_3_dff_0", "spare_1_dff_0", "spare_3_dff_1"]
+reason = "the spare flip-flops spare_3_dff_0, spare_1_dff_0 and spare_3_dff_1 of 1.2 are renamed to the new registers control[3], snapshot[35] and copy[35]; each keeps its cell, place, clock leaf and scan link"
 
 # ECO TARGETS
 
