@@ -486,3 +486,147 @@ the sign-off from a clean checkout.
      - ``make release-1.2-strobe-phase`` (passes on the 1.1 RTL, fails on
        the mutant); ``core_reset`` on the 1.2 netlists (gate simulation,
        r20)
+
+Release 1.3 review
+------------------
+
+The release 1.3 plan (CONTROL bit 3 and REVISION in the metal layers alone)
+was reviewed before the fix was written, and the plan was fixed as TR1 to
+TR8 state. A second reviewer, who had not seen the plan, reviewed the written
+ECO plan, the fix's table, script, make rules and sign-off configuration and
+the first layouts of the fix, and gave TR9 to TR17. Runs are named as in
+runs/: r21 is the fix and r22 the sign-off from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TR1
+     - The condition-4 gates were planned at the sequencer's issue state,
+       about 65 um from the command checks, which sit in the west strip.
+     - serious
+     - The condition-4 and copy gates are chosen first, nearest their pins,
+       and land on island 4 beside ``event_mismatch``; the term taps
+       ``~strobe_empty`` and the mismatch term, not the accept cone.
+     - spares used by island and slack before and after on each path (r21)
+   * - TR2
+     - The plan spent the only side-by-side pairs on registers that are no
+       synchronizer stages.
+     - serious
+     - The three registers take single spares; the pairs of islands 2 and 4
+       are left out of the choice.
+     - spare check ``clocks`` (ring pair) on 1.3; the spare flip-flops left
+       in the west, by clock (r21)
+   * - TR3
+     - The 1.2 spare check faults every used spare, so 1.3 would fail it by
+       construction.
+     - serious
+     - The check and the spare list read the fix's ``spares_used.txt``;
+       reach, columns and pairs count unused spares.
+     - ``make release-1.3-own``: spare check and
+       ``spare-check-used-fails`` (an unused input moved onto its
+       controlling tie) (r22)
+   * - TR4
+     - The copy has a synchronous clear and no clock gate, so a hold mux
+       alone would fail equivalence.
+     - minor
+     - ``copy[35]`` is an OAI22 that loads, holds and clears on the copy's
+       own load and clear nets.
+     - ``make release-1.3-equivalence``; sign-off ``crossings`` (r22)
+   * - TR5
+     - CONTROL read bit 3 joined ahead of the 1.1 select would read 0 while
+       STATUS bit 3 is set.
+     - minor
+     - The bit is ORed into the output of the 1.1 select.
+     - 1.3 bench (CONTROL bit 3 read while STATUS bit 3 is set and clear);
+       equivalence (r22)
+   * - TR6
+     - A changeable minor number costs gates, and a constant bit must not be
+       a tie output.
+     - minor
+     - REVISION's ones are the address decode itself; the plan prices a later
+       minor number by wiring.
+     - doc/plan.rst; equivalence (r22)
+   * - TR7
+     - The 1.2 bench writes CONTROL with random data and ones, and a 1.2
+       controller that does so turns the flag on in 1.3.
+     - minor
+     - The 1.3 bench keeps bit 3; doc/interface.rst and doc/integration.rst
+       require unused CONTROL bits written 0.
+     - 1.3 bench (r22)
+   * - TR8
+     - ``[frozen]`` held no clock tree and the plan gave no hold margin for
+       new links.
+     - minor
+     - ``clock_tree`` is kept with the renamed flip-flops excepted; the stage
+       stops on a new link under 6 ps of hold at FF.
+     - sign-off ``frozen``; the stage's new-link table (r21)
+   * - TR9
+     - The clock-tree exception named only the new register names, so the
+       rename failed ``clock_tree`` as three removed spares.
+     - serious
+     - The exception lists the three spares under their 1.2 names too.
+     - sign-off ``frozen`` clock_tree (r22)
+   * - TR10
+     - ``signoff-1.3`` called a mutant-proof target that no makefile
+       defined, so ``make signoff`` failed for every release.
+     - serious
+     - The target is defined for the survivors of the 1.3 mutation check.
+     - ``make signoff`` from a clean checkout (r22)
+   * - TR11
+     - signoff/pending had no 1.3 rows for the two tool items that its run
+       shows.
+     - minor
+     - Rows for ``equiv`` (unused spare flip-flops undecided) and
+       ``frozen`` layer/M1 (V1 vias) with eqcheck and the mask comparison in
+       their place.
+     - signoff/pending; ``points.txt`` of the 1.3 run (r22)
+   * - TR12
+     - The plan said every routed pin keeps its V1 via; the router moved it
+       on about 50 pins and a tapped net, the snapshot's hold select, grew
+       to about 67 um.
+     - minor
+     - The plan states both. The stage checks that each new or moved V1 pad
+       lies inside its pin, and the masks outside V1 to M7 are compared.
+     - stage checks (r21); ``make release-1.3-masks`` (r22)
+   * - TR13
+     - The spare check guards only the ``ring_clk`` pair, and the run record
+       did not list the spare flip-flops left in the west.
+     - minor
+     - The stage lists them by clock and leaf. The ``clk`` pair of island 4
+       is not guarded by the check; it is listed as open.
+     - stage log (r21); README open items
+   * - TR14
+     - The spare list shows ``spare_2_inv_0`` free though the fix set it
+       aside, the tie-low nets of the used islands lost ``dont_touch``, and
+       the used gates keep their ``spare_*`` names.
+     - minor
+     - Tie-low nets get ``dont_touch`` back. doc/integration.rst says why
+       ``spare_2_inv_0`` was set aside and that used gates keep their names,
+       with the spare list as the record of what is free.
+     - spare check ``dont_touch`` (r22); doc/integration.rst
+   * - TR15
+     - The 1.3 bench patch was not in the repository, and the scan-shift,
+       four-state reset and mutation runs of 1.3 had not run.
+     - minor
+     - The patch is committed; ``make release-1.3-own`` and the 1.3
+       mutation check run in ``make signoff``.
+     - r22
+   * - TR16
+     - The firmware notes and this table were missing.
+     - minor
+     - doc/integration.rst 1.3 section and this table.
+     - this document
+   * - TR17
+     - doc/interface.rst ended the mismatches after a ring reset at the
+       fresh copy, though enable is 0 until written again; the plan counted
+       eight far gates, not seven, and named a mask listing not yet
+       committed.
+     - minor
+     - Text corrected; ``compare_masks.py --list-metal`` committed.
+     - this document; ``make release-1.3-masks`` (r22)

@@ -321,8 +321,9 @@ at 0 is a mismatch whatever the flag, and one in a core reset raises nothing.
 The flag reaches the core with the configuration copy, on the same handshake
 as the other CONTROL bits. A strobe within 12 ``ring_clk`` cycles of the
 byte 3 that writes the flag may be judged on the old or the new value. A ring
-reset clears the flag, and the core drops its copy, so strobes are mismatches
-by condition 3 until a fresh copy arrives. A core reset clears only the core's
+reset clears the flag with the rest of CONTROL, and the core drops its copy,
+so strobes are mismatches by condition 3 until the block is enabled again and
+a fresh copy has arrived. A core reset clears only the core's
 copy; the ring keeps the flag, and the next copy brings it back.
 
 REVISION reads 0x0103: major number 1 in bits 15:8 and minor number 3 in

@@ -753,8 +753,15 @@ timing.
   a class in an island is taken only if every cell within 30 um of it keeps
   another island of that class within the spare check's reach. Islands 2 to
   4 are the only ones within 15 um of the ring node, so the guard keeps one of
-  each class on island 4 and sends eight ring-clock gates to islands 1 and 0,
-  up to 57 um away. At ``ring_clk``'s 10 ns period that wire costs nothing.
+  each class on island 4 and sends seven ring-clock gates to islands 1 and 0,
+  up to 57 um away. At ``ring_clk``'s 10 ns period that wire costs nothing,
+  but the snapshot's hold select (``_44602_``), which now reaches the OAI22
+  of ``snapshot[35]`` on island 0, grows from 0.6 to about 67 um.
+* After the fix, islands 2 to 4 keep one NAND2, NOR2, AOI22 and OAI22 near
+  the ring node, so the next fix there reaches farther or gives up the
+  reach of the north-west corner. The west strip keeps ``ring_clk`` spares
+  on islands 0 and 2 (the pair) and ungated ``clk`` spares on islands 1 and 4
+  (the pair); the run record lists them.
 * ``spare_2_inv_0`` is set aside. Its output pin can be reached only across
   the CLK via of the register it abuts, and a first route moved that via.
 
@@ -766,9 +773,11 @@ The fix follows the rules for a later metal-only fix above. The stage
 its fill, places nothing, holds every cell and net it does not change with
 ``dont_touch`` while it runs, and puts the 1.2 marks back before it writes,
 so unused spare flip-flops stay free for a later tree repair. Only the
-changed nets lose their wires. Each starts again from its pins' own V1
-vias, so a pin that moves keeps its via and only pins that were open get new
-ones, and the router works on M2 to M7. The stage stops if a cell moved, a
+changed nets lose their wires, the tapped nets included, and each is routed
+again on M2 to M7 from its pins' own V1 vias. The router keeps most of
+those vias. On about 50 pins it moves the via within the pin, and pins that
+were open get new ones. Every new or moved V1 via has its M1 pad inside its
+own pin, which the stage checks, so the M1 mask stays that of 1.2. The stage stops if a cell moved, a
 shape on M1, M8 or M9 changed other than a V1 pad inside its own pin, a
 supply wire changed, a register left its column, the router left a
 violation, or a new link misses setup or the flow's 6 ps hold margin at FF in

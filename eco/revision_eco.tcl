@@ -951,7 +951,7 @@ foreach inst $held_cells {
   }
 }
 foreach net $held_nets {
-  if {![dict exists $touched [$net getName]]} {
+  if {![dict exists $touched [$net getName]] || [string match spare_*_low [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
@@ -985,6 +985,21 @@ dict for {inst entry} $used {
 }
 foreach island [lsort -integer [dict keys $by_island]] {
   puts [format "%-6s  %s" $island [join [dict get $by_island $island] {, }]]
+}
+
+# Spare flip-flops that the west strip keeps for a later fix, by clock and leaf.
+puts "spare flip-flops left in the west strip"
+dict for {island cells} $islands {
+  if {![in_site $island]} {
+    continue
+  }
+  dict for {cell inst} $cells {
+    if {[string match dff_* $cell] && ![dict exists $used $inst]} {
+      lassign [clock_source [[$inst findITerm CLK] getNet]] clock gate
+      puts [format "  %-16s island %-3s %-8s %-42s %s" [$inst getName] $island $clock $gate \
+        [[[$inst findITerm CLK] getNet] getName]]
+    }
+  }
 }
 
 # SLACK AFTER THE CHANGE
