@@ -142,7 +142,7 @@ signoff-1.3: release-1.3-views $(REVISION_SOURCE)/design_1_3.json
 	$(MAKE) release-1.3-clock-report || status=1; \
 	$(MAKE) release-1.3-handoff || status=1; \
 	$(MAKE) release-1.3-equivalence || status=1; \
-	$(MAKE) release-1.3-mutant-proofs || status=1; \
+	$(MAKE) release-1.3-mutant-proofs release-1.3-mutant-proof-fails || status=1; \
 	exit $$status
 
 # RELEASE 1.3 PICTURE
@@ -162,3 +162,84 @@ doc/layout_1_3.png: $(PICTURE_WORK)/release_1_3.scene scripts/layout_picture_dra
 	@test -n "$(PICTURE_RUN)" || { echo "name the run of the layout: make picture-1.3 PICTURE_RUN=rNN"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture_draw.py $< $@ \
 	  --caption "Run $(PICTURE_RUN), release 1.3 layout (6_final of the metal-only fix), used spares in black, drawn by make picture-1.3"
+
+# RELEASE 1.3 MUTANT PROOFS
+# The survivors of the 1.3 mutation check carry the numbers and edits of the 1.1 survivors, in lane logic
+# that 1.3 leaves alone, and are proved equal to the 1.3 RTL as those were to the 1.1 RTL. Mutant 93 is
+# unproved, as in 1.0 and 1.1. The ring node is a box, whose snapshot is one bit wider in 1.3.
+REVISION_PROOF_DIR := build/mut_proofs_1_3
+REVISION_PROOF_MUTANTS := 19:17 99:99 102:101
+REVISION_PROOF_KILLED := 3:3
+revision_proof_edit = $(word 2,$(subst :, ,$(filter $(1):%,$(REVISION_PROOF_MUTANTS) $(REVISION_PROOF_KILLED))))
+REVISION_PROOF_NUMBERS := $(foreach entry,$(REVISION_PROOF_MUTANTS),$(firstword $(subst :, ,$(entry))))
+
+revision_proof_read = yosys -q -l $(2).log -p 'read_verilog -sv -lib $(REVISION_PROOF_DIR)/boxes.v; \
+  read_slang --top trogon_psw --ignore-timing --ignore-assertions $(addprefix $(1),$(ECO_PROOF_RTL)); \
+  proc; flatten; memory_map; opt_clean; write_json $(2).json'
+
+.PHONY: release-1.3-mutant-proofs release-1.3-mutant-proof-fails
+.PRECIOUS: $(REVISION_PROOF_DIR)/gold/cut.json $(REVISION_PROOF_DIR)/m%/src/mutant.txt $(REVISION_PROOF_DIR)/m%/cut.json \
+  $(REVISION_PROOF_DIR)/m%/induction.json $(REVISION_PROOF_DIR)/m%/status
+
+release-1.3-mutant-proofs: $(foreach number,$(REVISION_PROOF_NUMBERS),$(REVISION_PROOF_DIR)/m$(number)/proved)
+	@echo "1.3 mutant proofs: $(REVISION_PROOF_NUMBERS) proved equal to the 1.3 RTL"
+
+release-1.3-mutant-proof-fails: $(foreach entry,$(REVISION_PROOF_KILLED),$(REVISION_PROOF_DIR)/m$(firstword $(subst :, ,$(entry)))/refuted)
+	@echo "1.3 mutant proofs: $(foreach entry,$(REVISION_PROOF_KILLED),$(firstword $(subst :, ,$(entry)))) refuted, as it must be"
+
+$(REVISION_PROOF_DIR)/boxes.v: tests/mutant_proofs/boxes.v
+	@mkdir -p $(@D)
+	sed -E -e 's/\[1:0\]( +event_(req|ack))/[2:0]\1/' -e 's/\[34:0\]( +cfg_snapshot)/[35:0]\1/' $< > $@
+	test $$(grep -c '\[2:0\] *event_' $@) -eq 2
+	test $$(grep -c '\[35:0\] *cfg_snapshot' $@) -eq 1
+
+$(REVISION_PROOF_DIR)/gold/cut.json: $(REVISION_SOURCE)/design_1_3.json $(REVISION_PROOF_DIR)/boxes.v tests/mutant_proofs/cut_design.py
+	@mkdir -p $(@D)
+	$(call revision_proof_read,$(REVISION_SOURCE)/,$(@D)/read)
+	$(call mutant_proof_cut,$(@D)/read,$@)
+
+$(REVISION_PROOF_DIR)/m%/src/mutant.txt: $(REVISION_SOURCE)/design_1_3.json tests/mutant_proofs/mutate.py
+	rm -rf $(@D)
+	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/mutate.py $(call revision_proof_edit,$*) $(@D) --root $(REVISION_SOURCE)
+	sed -i 's/^/1.3 mutant $* is /' $@
+
+$(REVISION_PROOF_DIR)/m%/cut.json: $(REVISION_PROOF_DIR)/m%/src/mutant.txt $(REVISION_PROOF_DIR)/boxes.v tests/mutant_proofs/cut_design.py
+	$(call revision_proof_read,$(@D)/src/,$(@D)/read)
+	$(call mutant_proof_cut,$(@D)/read,$@)
+
+$(REVISION_PROOF_DIR)/m%/share.args: $(wildcard tests/mutant_proofs/mutant*.args)
+	@mkdir -p $(@D)
+	sed -E 's/\\\.result_q\$$=/\\.(result_q|result_saturated)$$=/' \
+	  tests/mutant_proofs/mutant$(call revision_proof_edit,$*).args > $@
+	grep -q 'result_saturated' $@
+
+$(REVISION_PROOF_DIR)/m%/induction.json: $(REVISION_PROOF_DIR)/gold/cut.json $(REVISION_PROOF_DIR)/m%/cut.json \
+    tests/mutant_proofs/build_miter.py $(REVISION_PROOF_DIR)/m%/share.args
+	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/build_miter.py $(REVISION_PROOF_DIR)/gold/cut.json \
+	  $(@D)/cut.json $@ --share @$(@D)/share.args
+
+$(REVISION_PROOF_DIR)/m%/status: $(REVISION_PROOF_DIR)/m%/induction.json tests/mutant_proofs/induction.sby
+	rm -rf $(@D)/induction
+	cp tests/mutant_proofs/induction.sby $(@D)/induction.sby
+	cd $(@D) && status=0 && timeout $(MUTANT_PROOF_SECONDS) sby -f induction.sby > induction.log 2>&1 \
+	  || status=$$?; echo "sby exit $$status" >> induction.log
+	grep -h "DONE\|sby exit" $(@D)/induction.log > $@
+
+$(REVISION_PROOF_DIR)/m%/proved: $(REVISION_PROOF_DIR)/m%/status
+	@if grep -q "DONE (PASS" $<; then \
+	  cp $< $@; cat $(@D)/src/mutant.txt $@; \
+	else \
+	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "1.3 mutant $*: not proved"; exit 1; \
+	fi
+
+$(REVISION_PROOF_DIR)/m%/refuted: $(REVISION_PROOF_DIR)/m%/induction.json tests/mutant_proofs/induction.sby
+	rm -rf $(@D)/bmc $@
+	sed -e 's/^mode prove/mode bmc/' -e 's/^depth .*/depth $(MUTANT_PROOF_BMC_DEPTH)/' \
+	  tests/mutant_proofs/induction.sby > $(@D)/bmc.sby
+	cd $(@D) && status=0 && timeout $(MUTANT_PROOF_SECONDS) sby -f bmc.sby > bmc.log 2>&1 || status=$$?; \
+	  echo "sby exit $$status" >> bmc.log
+	@if grep -q "DONE (FAIL" $(@D)/bmc.log; then \
+	  grep -h "failed assertion\|DONE" $(@D)/bmc.log > $@; cat $(@D)/src/mutant.txt $@; \
+	else \
+	  tail -3 $(@D)/bmc.log; echo "1.3 mutant $*: no counterexample"; exit 1; \
+	fi

@@ -154,10 +154,23 @@ switch $env(SPOIL) {
   }
   load {
     # OUTPUT LOADED
-    # An input of the functional cell nearest to the first island's inverter is moved onto that inverter's
-    # output, as a metal fix would connect it.
-    set island [lindex [lsort -integer [dict keys $islands]] 0]
-    set spare [dict get $islands $island inv_0]
+    # An input of the functional cell nearest to the first unused inverter is moved onto that inverter's
+    # output, as a metal fix would connect it. An inverter that a fix has used already drives a load.
+    set spare ""
+    foreach island [lsort -integer [dict keys $islands]] {
+      foreach cell {inv_0 inv_1} {
+        if {$spare eq "" && [dict exists $islands $island $cell]
+            && [[[dict get $islands $island $cell] findITerm Y] getNet] eq "NULL"} {
+          set spare [dict get $islands $island $cell]
+          set spare_cell $cell
+          set spare_island $island
+        }
+      }
+    }
+    if {$spare eq ""} {
+      error "no inverter with an open output"
+    }
+    set island $spare_island
     lassign [centre $spare] sx sy
     set best Inf
     set load ""
@@ -182,12 +195,9 @@ switch $env(SPOIL) {
       error "no functional cell with an input A"
     }
     set output [$spare findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block spare_${island}_inv_0_y]
-      move_pin $output $net
-    }
-    puts [format "loading spare_%d_inv_0/Y with %s/A, %.2f um away" $island [plain [[$load getInst] getName]] \
+    set net [odb::dbNet_create $block spare_${island}_${spare_cell}_y]
+    move_pin $output $net
+    puts [format "loading spare_%d_%s/Y with %s/A, %.2f um away" $island $spare_cell [plain [[$load getInst] getName]] \
       [expr {$best / $dbu}]]
     move_pin $load $net
   }
