@@ -245,8 +245,9 @@ Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The core keeps a copy of CONTROL, SUBSET0 and SUBSET1 (from release 1.3,
-CONTROL bit 3 too) and fetches it again and again by a four-phase request and acknowledge handshake. The copy follows a
-write within 12 ``ring_clk`` cycles of the write's byte 3. A strobe in that
+CONTROL bit 3 too) and fetches it again and again by a four-phase request
+and acknowledge handshake. The copy follows a write within 12 ``ring_clk``
+cycles of the write's byte 3. A strobe in that
 window may be judged on the old or the new value; the order is free.
 
 Status events
