@@ -753,7 +753,8 @@ timing.
   a class in an island is taken only if every cell within 30 um of it keeps
   another island of that class within the spare check's reach. Islands 2 to
   4 are the only ones within 15 um of the ring node, so the guard keeps one of
-  each class on island 4 and sends seven ring-clock gates to islands 1 and 0,
+  each class there (island 4, and island 3 for the NOR2) and sends seven
+  ring-clock gates to islands 1 and 0,
   up to 57 um away. At ``ring_clk``'s 10 ns period that wire costs nothing,
   but the snapshot's hold select (``_44602_``), which now reaches the OAI22
   of ``snapshot[35]`` on island 0, grows from 0.6 to about 67 um.

@@ -161,6 +161,7 @@ $(PICTURE_WORK)/release_1_3.scene: $(REVISION_RESULTS)/6_final.def $(REVISION_US
 doc/layout_1_3.png: $(PICTURE_WORK)/release_1_3.scene scripts/layout_picture_draw.py
 	@test -n "$(PICTURE_RUN)" || { echo "name the run of the layout: make picture-1.3 PICTURE_RUN=rNN"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture_draw.py $< $@ \
+	  --added-label "spares used by the fix" \
 	  --caption "Run $(PICTURE_RUN), release 1.3 layout (6_final of the metal-only fix), used spares in black, drawn by make picture-1.3"
 
 # RELEASE 1.3 MUTANT PROOFS

@@ -149,6 +149,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--caption", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--added-label", default=added_label, help="legend entry of the cells drawn in black")
     arguments = parser.parse_args()
 
     scene = read_scene(arguments.scene)
@@ -222,7 +223,7 @@ def main():
     entries = [(label, colour, darker(colour, column_shade)) for label, colour, _ in units]
     entries += [(label, colour, None) for label, colour in greys.values()]
     if added:
-        entries.append((added_label, added_colour, None))
+        entries.append((arguments.added_label, added_colour, None))
     entry_width = (die[2] - die[0]) / legend_columns
     y -= 1.4
     for position, (label, colour, column_colour) in enumerate(entries):
