@@ -7,11 +7,13 @@ macro with the same views, and a flat top can take its cells instead. These
 notes give what the top needs beyond doc/interface.rst, which describes the
 ports and the ring registers.
 
-Figures are taken from the run records in runs/ and name their run. Two
-releases are handed off: release 1.0, signed off in run r13, and release
-1.1, the same layout with the saturation event added by an ECO, signed off
-in run r16. The sections after the next describe 1.0, and hold for 1.1
-except where the next section says otherwise.
+Figures are taken from the run records in runs/ and name their run. Four
+releases are handed off: release 1.0, signed off in run r13; release 1.1,
+the same layout with the saturation event added by an ECO (r16); release
+1.2, which adds spare cells (r20); and release 1.3, which adds the
+empty-strobe flag and the REVISION register in the metal layers alone (r22).
+The sections after the release sections describe 1.0, and hold for the
+later releases except where their sections say otherwise.
 
 Release 1.1
 -----------
@@ -116,6 +118,53 @@ all 64 slices, since they are one macro. The rules are given in doc/plan.rst
   outline held and M1, M8, M9, V7 and V8 compared.
 
 Run r19 rehearsed such a fix on a scratch copy of 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 adds CONTROL bit 3, ``flag_empty``, and the REVISION register at
+ring address 0x04 (doc/interface.rst, "Empty-strobe flag and revision"). It
+is made in the metal layers alone on the 1.2 base: every cell, spare and fill
+cell of 1.2 stays where it is with its master, and only V1 and M2 to M7
+change (run r21).
+
+* Firmware. REVISION reads 0x0103 in 1.3 and 0 in releases 1.0 to 1.2, so
+  firmware tells the releases apart by it and finds ``flag_empty`` missing
+  where it reads 0. With ``flag_empty`` set, a strobe with ``cmd_mask`` 0
+  raises a mismatch (STATUS bit 2) instead of nothing. The flag reaches the
+  core with the configuration copy, within 12 ``ring_clk`` cycles of the
+  write. Firmware must write 0 to the unused CONTROL bits (15:4 in 1.3,
+  15:3 before), because a controller that writes ones there turns the flag
+  on in 1.3.
+* Ports and pins. No port, pin, layer or position changes. The 1.3 abstract
+  is the 1.0 one pin for pin (``make release-1.3-handoff``).
+* Layout and masks. The GDS, the netlist, the models and the parasitics are
+  new files. Compared with 1.2, V1 and M2 to M7 change, and all 27 other
+  layers of the GDS, M1 included, are the same masks
+  (``make release-1.3-masks``, r22). A mask set of 1.2 therefore needs new
+  masks from V1 to M7 alone.
+* Timing models and constraints. The models and SDC views of 1.3 replace
+  those of 1.2. No timing arc at the ports changes beyond rounding: the
+  flat read-back with undriven inputs gives −10.84 ps at SS, −8.59 ps at TT
+  and −6.89 ps at FF, as in 1.2, and the models agree with the flat netlist
+  within 0.66 ps. The views count the port budgets from the same reference
+  registers as 1.2, which the views' notes name.
+* Scan chains. The three new registers are spare flip-flops of 1.2 renamed
+  in place, so the chains keep their lengths and order. A chain list of 1.2
+  applies, with ``spare_3_dff_0``, ``spare_1_dff_0`` and ``spare_3_dff_1``
+  read as ``u_ring_node/control[3]``, ``u_ring_node/snapshot[35]`` and
+  ``u_core_config/copy[35]``.
+* Spares. The fix used 24 logic spares, one tie-high and three flip-flops on
+  islands 0 to 4 (run r21). The 1.3 spare list leaves them out and is the
+  record of what a later fix may use. Used gates keep their ``spare_*``
+  names, so a flat top must not take every ``spare_*`` cell for an unused
+  one. ``spare_2_inv_0`` is free but its output pin is reached only across
+  the CLK via of the register beside it, which a route moved, so a later fix
+  should take another inverter.
+* Timing, power and drop. Setup +35.6 ps at SS and hold +9.0 ps at FF in
+  mode func, 71.4 mW on the workload and 4.41 mV of drop (sign-off, run
+  r22), within 0.4 ps, 0.1 mW and 0.01 mV of 1.2. The ring side's new gates have over 5 ns of setup slack
+  at ``ring_clk``'s 10 ns period, and the condition-4 path over 350 ps.
 
 Hand-off views
 --------------

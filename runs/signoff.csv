@@ -41,3 +41,17 @@ trogon_psw_1_2,setup_slack_ns,0.035641
 trogon_psw_1_2,synth_cells,42715
 trogon_psw_1_2,timed_endpoints,36026
 trogon_psw_1_2,wire_length_um,643873
+trogon_psw_1_3,bench_rebuild_cycles,4286
+trogon_psw_1_3,cell_area_um2,7937.48
+trogon_psw_1_3,core_area_um2,24523.6
+trogon_psw_1_3,die_area_um2,25373.9
+trogon_psw_1_3,excepted_endpoints,234
+trogon_psw_1_3,exceptions,20
+trogon_psw_1_3,hold_slack_ns,0.008979
+trogon_psw_1_3,max_delays_ns,10.9435
+trogon_psw_1_3,period_ns,0.9435
+trogon_psw_1_3,power_mw,71.4472
+trogon_psw_1_3,setup_slack_ns,0.035641
+trogon_psw_1_3,synth_cells,42884
+trogon_psw_1_3,timed_endpoints,36032
+trogon_psw_1_3,wire_length_um,644625
