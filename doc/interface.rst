@@ -230,10 +230,11 @@ address  name       bits   reset    function
                     2      0        mismatch, sticky, write one to clear
                     3      0        saturated, sticky, write one to clear
                                     (release 1.1; reads 0 in release 1.0)
-0x04     REVISION   15:8   none     major release number, 0x01 (read only)
-                    7:0    none     minor release number, 0x03 in release 1.3
-                                    (read only; the register reads 0 in
-                                    releases 1.0 to 1.2)
+0x04     REVISION   15:8   none     major release number, 0x01 in release
+                                    1.3, 0x02 in release 2.0 (read only)
+                    7:0    none     minor release number, 0x03 in release 1.3,
+                                    0x00 in release 2.0 (read only; the
+                                    register reads 0 in releases 1.0 to 1.2)
 =======  =========  =====  =======  ============================================
 
 Unused bits read 0 and must be written 0, because a later release may give
@@ -335,6 +336,14 @@ a value of 0 means the flag is missing.
 Firmware must write 0 to CONTROL bits 15:3 on releases 1.0 to 1.2 and to bits
 15:4 on release 1.3. A controller that writes ones there turns the flag on in
 release 1.3.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 keeps the function of release 1.3 at every port and register
+address. Only REVISION changes: it reads 0x0200, major number 2 and minor
+number 0. Firmware treats 2.0 as 1.3 in every other respect, CONTROL bit 3
+included.
 
 Resets
 ------
