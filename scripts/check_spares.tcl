@@ -587,37 +587,45 @@ dict for {inst entry} $flops {
     lappend faults "[label $island $cell]: CLK traces to no clock port"
   }
 }
-set pairs {}
-set apart {}
-dict for {island cells} $islands {
-  set ring [lmap cell {dff_0 dff_1} {
-    expr {[dict exists $cells $cell] && [lindex [dict get $flops [dict get $cells $cell]] 2 0] eq "ring_clk"
-          ? [dict get $cells $cell] : [continue]}
-  }]
-  set spent [lmap cell {dff_0 dff_1} {
-    expr {[dict exists $cells $cell] && [dict get $cells $cell] in $ring && [used [dict get $cells $cell]] ne ""
-          ? [label $island $cell] : [continue]}
-  }]
-  if {[llength $spent]} {
-    puts "note: island $island has [llength $ring] ring_clk flip-flops, of which [join $spent { and }] [expr {[llength\
-      $spent] > 1 ? "are" : "is"}] used"
-    set ring [lmap inst $ring { expr {[used $inst] eq "" ? $inst : [continue]} }]
-  }
-  if {[llength $ring] == 2} {
-    lassign $ring first second
-    set a [$first getBBox]
-    set b [$second getBBox]
-    set gap [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
-    if {[$a yMin] == [$b yMin] && $gap <= round($pair_gap * $dbu)} {
-      lappend pairs $island
-    } else {
-      lappend apart [format "island %d has its two ring_clk flip-flops %.2f um apart in x and %.2f um in y" $island \
-        [um $gap] [um [expr {abs([$a yMin] - [$b yMin])}]]]
+# Each clock of SPARE_PAIRS needs such a pair: ring_clk alone by default, and the ungated clk too where the
+# layout was built with a clk pair.
+set pair_clocks [expr {[info exists env(SPARE_PAIRS)] ? $env(SPARE_PAIRS) : "ring_clk"}]
+set pair_islands {}
+foreach pair_clock $pair_clocks {
+  set kind_wanted [expr {$pair_clock eq "clk" ? "clk ungated" : $pair_clock}]
+  set found {}
+  set apart {}
+  dict for {island cells} $islands {
+    set ring [lmap cell {dff_0 dff_1} {
+      expr {[dict exists $cells $cell] && [clock_kind [lindex [dict get $flops [dict get $cells $cell]] 2]] eq $kind_wanted
+            ? [dict get $cells $cell] : [continue]}
+    }]
+    set spent [lmap cell {dff_0 dff_1} {
+      expr {[dict exists $cells $cell] && [dict get $cells $cell] in $ring && [used [dict get $cells $cell]] ne ""
+            ? [label $island $cell] : [continue]}
+    }]
+    if {[llength $spent]} {
+      puts "note: island $island has [llength $ring] $pair_clock flip-flops, of which [join $spent { and }] [expr {[llength\
+        $spent] > 1 ? "are" : "is"}] used"
+      set ring [lmap inst $ring { expr {[used $inst] eq "" ? $inst : [continue]} }]
+    }
+    if {[llength $ring] == 2} {
+      lassign $ring first second
+      set a [$first getBBox]
+      set b [$second getBBox]
+      set gap [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
+      if {[$a yMin] == [$b yMin] && $gap <= round($pair_gap * $dbu)} {
+        lappend found $island
+      } else {
+        lappend apart [format "island %d has its two %s flip-flops %.2f um apart in x and %.2f um in y" $island \
+          $pair_clock [um $gap] [um [expr {abs([$a yMin] - [$b yMin])}]]]
+      }
     }
   }
-}
-if {![llength $pairs]} {
-  lappend faults "no island has two ring_clk flip-flops side by side (one row, within $pair_gap um)" {*}$apart
+  if {![llength $found]} {
+    lappend faults "no island has two $pair_clock flip-flops side by side (one row, within $pair_gap um)" {*}$apart
+  }
+  dict set pair_islands $pair_clock $found
 }
 set south_top Inf
 foreach blockage [$block getBlockages] {
@@ -673,9 +681,10 @@ dict for {island cells} $islands {
       ([join $kinds {, }])"
   }
 }
-verdict clocks $faults [format "ring_clk pairs in islands {%s}, %d south-band islands (y < %.3f um) on\
-  their lane's gate, %d more than %.0f um from their lane's registers {%s}" $pairs $south_islands $south_top \
-  [llength $far_islands] $lane_reach $far_islands]
+verdict clocks $faults [format "%s, %d south-band islands (y < %.3f um) on\
+  their lane's gate, %d more than %.0f um from their lane's registers {%s}" \
+  [join [lmap {clock found} $pair_islands { format "%s pairs in islands {%s}" $clock $found }] ", "] $south_islands \
+  $south_top [llength $far_islands] $lane_reach $far_islands]
 
 # TIE NETS
 # The tie-low net of an island feeds every input of its logic spares and the data of its flip-flops, and
@@ -1169,7 +1178,9 @@ puts [format "%-46s %d" "spare flip-flops" [dict size $flops]]
 foreach kind [lsort [dict keys $kind_counts]] {
   puts [format "%-46s %d" "  $kind" [dict get $kind_counts $kind]]
 }
-puts [format "%-46s %s" "ring_clk pairs" [expr {[llength $pairs] ? "islands [join $pairs {, }]" : "none"}]]
+dict for {clock found} $pair_islands {
+  puts [format "%-46s %s" "$clock pairs" [expr {[llength $found] ? "islands [join $found {, }]" : "none"}]]
+}
 puts [format "%-46s %d" "south-band islands" $south_islands]
 puts [format "%-46s %8s %8s" column islands flip-flops]
 foreach kind {lane slot} {

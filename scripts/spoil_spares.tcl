@@ -258,6 +258,49 @@ switch $env(SPOIL) {
     puts "unstitching [plain [$flop getName]]"
     [$flop findITerm SI] disconnect
   }
+  pair {
+    # CLK PAIR SPLIT
+    # The second flip-flop of every island with two flip-flops on the ungated clk moves two rows north.
+    proc root_port {net} {
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          set bterm [lindex [$net getBTerms] 0]
+          return [expr {$bterm eq "" ? "" : [$bterm getName]}]
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          return gated
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      return ""
+    }
+    set split 0
+    dict for {island cells} $islands {
+      if {![dict exists $cells dff_0] || ![dict exists $cells dff_1]} {
+        continue
+      }
+      set first [dict get $cells dff_0]
+      set second [dict get $cells dff_1]
+      if {[root_port [[$first findITerm CLK] getNet]] ne "clk" || [root_port [[$second findITerm CLK] getNet]] ne "clk"} {
+        continue
+      }
+      lassign [$second getLocation] x y
+      set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+      $second setPlacementStatus PLACED
+      $second setLocation $x [expr {$y + 2 * $row_height}]
+      puts "moving [plain [$second getName]] two rows north, away from [plain [$first getName]]"
+      incr split
+    }
+    if {!$split} {
+      error "no island with two flip-flops on the ungated clk"
+    }
+  }
   controlling {
     # UNUSED INPUT ON ITS CONTROLLING TIE
     # The first used gate of the list with an unused input beside a used one has that input moved onto the tie
@@ -321,7 +364,7 @@ switch $env(SPOIL) {
     move_pin $iterm [$output getNet]
   }
   default {
-    error "SPOIL must be island, load, clock, chain or controlling, not $env(SPOIL)"
+    error "SPOIL must be island, load, clock, chain, pair or controlling, not $env(SPOIL)"
   }
 }
 

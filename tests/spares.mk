@@ -9,9 +9,9 @@ SPARE_LIST ?= $(SPARE_RESULTS)/views/$(DESIGN)_spares.txt
 # spare is judged as the 1.2 ECO placed it.
 SPARE_USED ?=
 # A database is only read and measured, so four threads are ample beside the flow's own runs.
-spare-check spare-check-fails spare-check-used-fails spare-list: FLOW_THREADS = 4
+spare-check spare-check-fails spare-check-used-fails spare-check-pair-fails spare-list: FLOW_THREADS = 4
 
-.PHONY: spare-check spare-check-fails spare-check-used-fails spare-list
+.PHONY: spare-check spare-check-fails spare-check-used-fails spare-check-pair-fails spare-list
 
 spare-check:
 	@mkdir -p $(SPARE_WORK)
@@ -55,3 +55,9 @@ spare-list:
 	@mkdir -p $(SPARE_WORK)
 	SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) SPARE_LIST=$(SPARE_LIST) $(call run_layout,scripts/spare_list.tcl) \
 	  2>&1 | tee $(SPARE_WORK)/spare_list.log
+
+# Where the check guards the pair on the ungated clk too, it must fail on a copy in which every island's
+# second ungated clk flip-flop has moved two rows away.
+spare-check-pair-fails:
+	@mkdir -p $(SPARE_WORK)
+	$(call spare_check_fails,pair,clk_pair_split,clocks: no island has two clk flip-flops side by side)
