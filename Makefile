@@ -108,3 +108,6 @@ include eco/spares.mk
 include tests/spares.mk
 include eco/rehearsal.mk
 include eco/revision.mk
+include flow/release_2_0.mk
+include tests/release_2_0.mk
+include tests/power.mk

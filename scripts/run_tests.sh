@@ -52,29 +52,48 @@ step strobe-phase-1.2 make release-1.2-strobe-phase
 # RELEASE 1.3 SOURCES
 step release-1.3-source make release-1.3-source
 
+# RELEASE 2.0 BENCH AGAINST 1.3
+step release-2.0-bench-compare make release-2.0-bench-compare
+step release-2.0-bench-compare-fails make release-2.0-bench-compare-fails
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 
+# RELEASE 2.0 SPARE STAGES
+# Synthesis, the spare netlist and the floorplan of 2.0, up to the placed and fixed spare islands.
+step spares-2.0 make build/trogon_psw_2_0/3_pdn.odb
+
 # The 1.1 bench, its coverage and mutants start once the 1.0 ones are done, beside the last layout steps.
+# The four function runs below share 11 cores, and the steps in the foreground take four at a time.
 wait $function_job
 record function $?
-signoff run signoff/trogon_psw_1_1.toml --only lock,design,bench,coverage,mutants -j 8 \
+signoff run signoff/trogon_psw_1_1.toml --only lock,design,bench,coverage,mutants -j 3 \
     --out build/signoff/ci_function_1_1 > "$logs/function-1.1.log" 2>&1 &
 function_1_1_job=$!
 
 # The 1.2 bench runs on the RTL beside them. Its RTL is that of 1.1, whose coverage and mutants run above.
-signoff run signoff/trogon_psw_1_2.toml --only lock,design,bench -j 4 \
+signoff run signoff/trogon_psw_1_2.toml --only lock,design,bench -j 2 \
     --out build/signoff/ci_function_1_2 > "$logs/function-1.2.log" 2>&1 &
 function_1_2_job=$!
 
 # The 1.3 bench, its coverage and mutants run on the 1.3 RTL.
-signoff run signoff/trogon_psw_1_3.toml --only lock,design,bench,coverage,mutants -j 4 \
+signoff run signoff/trogon_psw_1_3.toml --only lock,design,bench,coverage,mutants -j 3 \
     --out build/signoff/ci_function_1_3 > "$logs/function-1.3.log" 2>&1 &
 function_1_3_job=$!
 
+# The 2.0 bench, its coverage and mutants run on the 2.0 RTL.
+signoff run signoff/trogon_psw_2_0.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci_function_2_0 > "$logs/function-2.0.log" 2>&1 &
+function_2_0_job=$!
+
 step equivalence make equivalence
-step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.def \
+step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.def -j 4 \
     --out build/signoff/ci_early
+
+# RELEASE 2.0 AGAINST THE 1.3 RTL
+step release-2.0-bench-fails-1.3 make release-2.0-bench-fails-1.3
+step release-2.0-rtl-equivalence make release-2.0-rtl-equivalence
+step release-2.0-rtl-equivalence-fails make release-2.0-rtl-equivalence-fails
 
 wait $function_1_1_job
 record function-1.1 $?
@@ -82,6 +101,8 @@ wait $function_1_2_job
 record function-1.2 $?
 wait $function_1_3_job
 record function-1.3 $?
+wait $function_2_0_job
+record function-2.0 $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,150 @@
+# RELEASE 2.0
+# The 2.0 sources are whole files: rtl_2_0/ (the 1.3 function, REVISION a parameter reading 0x0200),
+# model_2_0/ and the bench in tb/release_2_0/, all named by design_2_0.json. The bench reads its cases from
+# the folder that make release-1.1-source writes, as the 1.3 bench does. The 2.0 layout is the 1.0 flow with
+# the spare islands entering at a netlist stage of their own.
+R20_DESIGN := design_2_0.json
+R20_RESULTS := build/trogon_psw_2_0
+R20_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R20_DESIGN)"))["files"]))' 2>/dev/null)
+
+ifeq ($(RESULTS_DIR),$(RELEASE_1_0))
+
+# SYNTHESIS
+# The 1.0 script, into a folder of its own; the netlist with the spares is the flow's 1_synth.v.
+.PHONY: release-2.0-synth
+release-2.0-synth: $(R20_RESULTS)/synth/1_synth.v
+
+$(R20_RESULTS)/synth/1_synth.v: $(call stamp,$(R20_RTL_FILES) tools/synth.tcl tools/tools.mk flow/flow.mk $(FUNC_SDC))
+	@test -n "$(R20_RTL_FILES)" || { echo "no RTL files: $(R20_DESIGN) is missing or lists none"; exit 1; }
+	@mkdir -p $(R20_RESULTS)/synth/logs
+	$(call run_synthesis,$(R20_RESULTS)/synth,$(R20_RTL_FILES)) 2>&1 | tee $(R20_RESULTS)/synth/logs/1_synth.log
+
+# SPARE NETLIST
+# The spare islands enter the synthesized netlist as cells of their own, each flip-flop on the clock that the
+# table gives its island. This netlist is the synthesized netlist of sign-off, so equivalence meets every
+# spare in both designs.
+$(R20_RESULTS)/1_synth.v: $(call stamp,$(R20_RESULTS)/synth/1_synth.v flow/spare_netlist.py flow/spare_islands.txt)
+	python3 flow/spare_netlist.py $(R20_RESULTS)/synth/1_synth.v flow/spare_islands.txt -o $@.tmp \
+	  | tee $(R20_RESULTS)/synth/logs/spare_netlist.log
+	mv $@.tmp $@
+
+# LAYOUT STAGES
+# The 1.0 stage scripts, with the rules written out for the 2.0 folders. Floorplan, scan swap and power grid
+# run in a folder of their own, so that the spares can be placed between the power grid and the first
+# placement. $(1) folder, $(2) targets, $(3) script, $(4) other inputs, $(5) log
+R20_FRONT := $(R20_RESULTS)/front
+
+define r20_stage
+$(2) &: $$(call stamp,$(4) $(3) $$(LAYOUT_COMMON))
+	@mkdir -p $(1)/logs
+	RESULTS_DIR=$(1) $$(call run_layout,$(3)) 2>&1 | tee $(1)/logs/$(5).log
+endef
+
+$(R20_FRONT)/1_synth.v: $(call stamp,$(R20_RESULTS)/1_synth.v)
+	@mkdir -p $(R20_FRONT)/logs
+	cp $(R20_RESULTS)/1_synth.v $@
+
+$(eval $(call r20_stage,$(R20_FRONT),$(R20_FRONT)/2_1_floorplan.odb,flow/floorplan.tcl,$(R20_FRONT)/1_synth.v,2_1_floorplan))
+$(eval $(call r20_stage,$(R20_FRONT),$(R20_FRONT)/2_floorplan.odb $(R20_FRONT)/2_floorplan.def,flow/scan_swap.tcl,\
+  $(R20_FRONT)/2_1_floorplan.odb,2_floorplan))
+$(eval $(call r20_stage,$(R20_FRONT),$(R20_FRONT)/3_pdn.odb,flow/pdn.tcl,$(R20_FRONT)/2_floorplan.odb,3_pdn))
+
+# SPARE PLACEMENT
+# Each island's cells are placed at its point and fixed, before any other cell is placed.
+$(R20_RESULTS)/3_pdn.odb: $(call stamp,$(R20_FRONT)/3_pdn.odb flow/spare_place.tcl flow/spare_islands.txt \
+    $(LAYOUT_COMMON))
+	@mkdir -p $(R20_RESULTS)/logs $(R20_RESULTS)/reports
+	RESULTS_DIR=$(R20_RESULTS) SPARE_FRONT=$(R20_FRONT)/3_pdn.odb SPARE_ISLANDS=flow/spare_islands.txt \
+	  $(call run_layout,flow/spare_place.tcl) 2>&1 | tee $(R20_RESULTS)/logs/3_spares.log
+
+# PLACEMENT TO GDS
+R20_LATE := flow/lane_columns.tcl $(SHIFT_SDC)
+R20_REPORTED := flow/reports.tcl $(R20_LATE)
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/4_1_place.odb,flow/global_place_first.tcl,$(R20_RESULTS)/3_pdn.odb,4_1_place))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/4_2_scan.odb,flow/scan_stitch.tcl,$(R20_RESULTS)/4_1_place.odb,4_2_scan))
+$(eval $(call r20_stage,$(R20_RESULTS),$(addprefix $(R20_RESULTS)/4_gpl.,odb def v),flow/global_place.tcl,\
+  $(R20_RESULTS)/4_2_scan.odb $(R20_LATE),4_gpl))
+$(eval $(call r20_stage,$(R20_RESULTS),$(addprefix $(R20_RESULTS)/5_place.,odb def v),flow/place.tcl,\
+  $(R20_RESULTS)/4_gpl.odb $(R20_LATE),5_place))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_1_cts.odb,flow/cts.tcl,$(R20_RESULTS)/5_place.odb flow/lane_columns.tcl,6_1_cts))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_2_scan.odb,flow/scan_reorder.tcl,\
+  $(R20_RESULTS)/6_1_cts.odb flow/lane_columns.tcl,6_2_scan))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_3_repair.odb,flow/cts_repair.tcl,$(R20_RESULTS)/6_2_scan.odb $(R20_REPORTED),6_3_repair))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_4_grt.odb,flow/global_route.tcl,$(R20_RESULTS)/6_3_repair.odb $(R20_REPORTED),6_4_grt))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_5_route.odb,flow/detail_route.tcl,$(R20_RESULTS)/6_4_grt.odb $(R20_REPORTED),6_5_route))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_6_eco.odb,flow/eco.tcl,$(R20_RESULTS)/6_5_route.odb $(R20_REPORTED),6_6_eco))
+$(eval $(call r20_stage,$(R20_RESULTS),$(addprefix $(R20_RESULTS)/6_final.,odb def v),flow/finish.tcl,\
+  $(R20_RESULTS)/6_6_eco.odb $(R20_REPORTED),6_final))
+
+$(R20_RESULTS)/6_final.gds: $(call stamp,$(R20_RESULTS)/6_final.def scripts/stream_gds.py flow/flow.mk)
+	$(PYTHON_EXE) scripts/stream_gds.py $(R20_RESULTS)/6_final.def $@ 2>&1 | tee $(R20_RESULTS)/logs/6_final_gds.log
+
+.PHONY: release-2.0-layout
+release-2.0-layout: $(R20_RESULTS)/6_final.gds
+
+endif
+
+# RELEASE 2.0 VIEWS, OWN CHECKS AND HAND-OFF
+# The 1.0 rules run on the 2.0 folder with its layout given as old. The spare check guards a side-by-side
+# pair on ring_clk and one on the ungated clk.
+R20_FINAL_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(R20_RESULTS) STAMPS=$(STAMPS) \
+  $(foreach file,1_synth.v 3_pdn.odb 6_final.odb 6_final.def 6_final.v 6_final.gds,-o $(R20_RESULTS)/$(file))
+R20_OWN := build/own_checks_2_0
+R20_SPARES := SPARE_DB=$(R20_RESULTS)/6_final.odb SPARE_WORK=build/spares_work_2_0 SPARE_PAIRS="ring_clk clk"
+
+.PHONY: release-2.0-views release-2.0-own release-2.0-spares release-2.0-clock-report release-2.0-handoff
+
+release-2.0-views: $(R20_RESULTS)/6_final.gds $(R20_RESULTS)/6_final.odb
+	$(R20_FINAL_MAKE) spare-list $(R20_SPARES) SPARE_LIST=$(R20_RESULTS)/views/$(DESIGN)_spares.txt
+	$(R20_FINAL_MAKE) views VIEW_NOTES_OPTIONS="--spares $(DESIGN)_spares.txt"
+
+release-2.0-spares: $(R20_RESULTS)/6_final.odb
+	$(R20_FINAL_MAKE) spare-check spare-check-fails spare-check-pair-fails $(R20_SPARES)
+
+release-2.0-own: $(R20_RESULTS)/6_final.def
+	status=0; \
+	$(R20_FINAL_MAKE) signoff-own OWN=$(R20_OWN) XPROP_RTL_FILES="$(R20_RTL_FILES)" \
+	  PLACED_DEF=$(R20_RESULTS)/5_place.def FLOORPLAN_DEF=$(R20_FRONT)/2_floorplan.def || status=1; \
+	$(MAKE) --no-print-directory release-2.0-spares || status=1; \
+	exit $$status
+
+release-2.0-clock-report: $(R20_RESULTS)/6_final.odb
+	$(R20_FINAL_MAKE) clock-report
+
+release-2.0-handoff: $(R20_RESULTS)/6_final.def
+	status=0; \
+	$(R20_FINAL_MAKE) views-readback || status=1; \
+	$(R20_FINAL_MAKE) slice-placement-check slice-placement-check-fails SLICES=build/slices_work_2_0 || status=1; \
+	python3 eco/compare_abstract.py $(RELEASE_1_0)/views/$(DESIGN).lef $(R20_RESULTS)/views/$(DESIGN).lef || status=1; \
+	exit $$status
+
+# RELEASE 2.0 SIGN-OFF
+# The case data of the bench come from the 1.1 sources. SIGNOFF_2_0_ARGS passes options to the run, such as
+# --record.
+.PHONY: signoff-2.0
+SIGNOFF_2_0_ARGS ?=
+
+signoff-2.0: release-2.0-layout release-2.0-views release-1.1-source
+	status=0; \
+	signoff run signoff/trogon_psw_2_0.toml -j 8 $(SIGNOFF_2_0_ARGS) || status=1; \
+	$(MAKE) --no-print-directory release-2.0-own || status=1; \
+	$(MAKE) --no-print-directory release-2.0-clock-report || status=1; \
+	$(MAKE) --no-print-directory release-2.0-handoff || status=1; \
+	exit $$status
+
+# RELEASE 2.0 PICTURE
+# The 2.0 baseline with its spare islands in black: make picture-2.0 PICTURE_RUN=rNN
+.PHONY: picture-2.0
+
+picture-2.0: doc/layout_2_0.png
+
+$(PICTURE_WORK)/release_2_0.scene: $(R20_RESULTS)/6_final.def scripts/layout_picture.tcl flow/lane_columns.tcl
+	@mkdir -p $(@D)
+	awk '$$1 == "-" && $$2 ~ /^spare_[0-9]+_/ && $$4 == "+" { print $$2 }' $< > $(PICTURE_WORK)/release_2_0_spares.txt
+	PICTURE_DEF=$< PICTURE_SCENE=$@ PICTURE_FANOUT=$(PICTURE_FANOUT) PICTURE_ADDED=$(PICTURE_WORK)/release_2_0_spares.txt \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/layout_picture.tcl > $(PICTURE_WORK)/release_2_0.log 2>&1
+
+doc/layout_2_0.png: $(PICTURE_WORK)/release_2_0.scene scripts/layout_picture_draw.py
+	@test -n "$(PICTURE_RUN)" || { echo "name the run of the layout: make picture-2.0 PICTURE_RUN=rNN"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture_draw.py $< $@ --added-label "spare islands" \
+	  --caption "Run $(PICTURE_RUN), release 2.0 baseline (6_final), spare islands in black, drawn by make picture-2.0"
