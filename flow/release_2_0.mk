@@ -111,7 +111,8 @@ release-2.0-own: $(R20_RESULTS)/6_final.def
 release-2.0-clock-report: $(R20_RESULTS)/6_final.odb
 	$(R20_FINAL_MAKE) clock-report
 
-release-2.0-handoff: $(R20_RESULTS)/6_final.def
+# The abstract is compared pin for pin with 1.0's, which the 1.0 views give.
+release-2.0-handoff: $(R20_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).lef
 	status=0; \
 	$(R20_FINAL_MAKE) views-readback || status=1; \
 	$(R20_FINAL_MAKE) slice-placement-check slice-placement-check-fails SLICES=build/slices_work_2_0 || status=1; \
@@ -119,8 +120,9 @@ release-2.0-handoff: $(R20_RESULTS)/6_final.def
 	exit $$status
 
 # RELEASE 2.0 SIGN-OFF
-# The case data of the bench come from the 1.1 sources. SIGNOFF_2_0_ARGS passes options to the run, such as
-# --record.
+# The whole run, the own checks with the spare check, the clock report, the hand-off checks, the mutant proofs
+# and the checks of the 2.0 sources against 1.3. The case data of the bench come from the 1.1 sources.
+# SIGNOFF_2_0_ARGS passes options to the run, such as --record.
 .PHONY: signoff-2.0
 SIGNOFF_2_0_ARGS ?=
 
@@ -130,6 +132,9 @@ signoff-2.0: release-2.0-layout release-2.0-views release-1.1-source
 	$(MAKE) --no-print-directory release-2.0-own || status=1; \
 	$(MAKE) --no-print-directory release-2.0-clock-report || status=1; \
 	$(MAKE) --no-print-directory release-2.0-handoff || status=1; \
+	$(MAKE) --no-print-directory release-2.0-mutant-proofs release-2.0-mutant-proof-fails || status=1; \
+	$(MAKE) --no-print-directory release-2.0-bench-compare release-2.0-bench-compare-fails \
+	  release-2.0-bench-fails-1.3 release-2.0-rtl-equivalence release-2.0-rtl-equivalence-fails || status=1; \
 	exit $$status
 
 # RELEASE 2.0 PICTURE
