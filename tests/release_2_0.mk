@@ -121,3 +121,165 @@ release-2.0-rtl-equivalence-fails: $(R20_EQUIV_WORK)/revision_default/1_synth.v 
 	else \
 	  echo "FAIL 2.0 RTL with REVISION 0x0200 not shown to differ from the 1.3 RTL"; exit 1; \
 	fi
+
+# 2.0 MUTANT PROOFS
+# The 2.0 mutation check leaves 10, 20, 93, 99 and 102. Mutants 20, 99 and 102 are the 1.3 survivors 19, 99
+# and 102, made by the edits of 1.0's 17, 99 and 101, and are proved equal to the 2.0 RTL by the 1.3 miter.
+# Mutant 3, the same edit of result_q as in 1.3, must be refuted. Mutant 93 stays unproved.
+R20_PROOF_DIR := build/mut_proofs_2_0
+R20_PROOF_MUTANTS := 20:17 99:99 102:101
+R20_PROOF_KILLED := 3:3
+r20_proof_edit = $(word 2,$(subst :, ,$(filter $(1):%,$(R20_PROOF_MUTANTS) $(R20_PROOF_KILLED))))
+R20_PROOF_NUMBERS := $(foreach entry,$(R20_PROOF_MUTANTS),$(firstword $(subst :, ,$(entry))))
+R20_PROOF_KILLED_NUMBERS := $(foreach entry,$(R20_PROOF_KILLED),$(firstword $(subst :, ,$(entry))))
+
+# mutate.py edits files under rtl/, so the 2.0 RTL is copied there with a design.json of its own.
+R20_PROOF_SOURCE := $(R20_PROOF_DIR)/source
+R20_PROOF_RTL = $(patsubst rtl_2_0/%,rtl/%,$(filter-out $(addprefix rtl_2_0/,psw_ring_node.v psw_reset_sync.v \
+  psw_revision.v),$(R20_RTL_FILES)))
+
+# The boxes are read by the SystemVerilog reader itself, because it ignores the parameters of a box read before
+# and then rejects the REVISION override on the ring node.
+r20_proof_read = yosys -q -l $(2).log -p 'read_slang --top trogon_psw --ignore-timing --ignore-assertions \
+  --empty-blackboxes $(R20_PROOF_DIR)/boxes.v $(addprefix $(1),$(R20_PROOF_RTL)); \
+  proc; flatten; memory_map; opt_clean; write_json $(2).json'
+
+.PHONY: release-2.0-mutant-proofs release-2.0-mutant-proof-fails
+.PRECIOUS: $(R20_PROOF_DIR)/gold/cut.json $(R20_PROOF_DIR)/m%/src/mutant.txt $(R20_PROOF_DIR)/m%/cut.json \
+  $(R20_PROOF_DIR)/m%/induction.json $(R20_PROOF_DIR)/m%/status
+
+release-2.0-mutant-proofs: $(foreach number,$(R20_PROOF_NUMBERS),$(R20_PROOF_DIR)/m$(number)/proved) \
+    $(R20_PROOF_DIR)/revision/m10/proved
+	@echo "2.0 mutant proofs: $(R20_PROOF_NUMBERS) proved equal to the 2.0 RTL, 10 proved equal in the ring node"
+
+release-2.0-mutant-proof-fails: $(foreach number,$(R20_PROOF_KILLED_NUMBERS),$(R20_PROOF_DIR)/m$(number)/refuted) \
+    $(R20_PROOF_DIR)/revision/high/unproved
+	@echo "2.0 mutant proofs: $(R20_PROOF_KILLED_NUMBERS) refuted and tie_low stuck at 1 not proved, as they must be"
+
+# BOXES AND SOURCE
+$(R20_PROOF_DIR)/boxes.v: tests/mutant_proofs/boxes.v
+	@mkdir -p $(@D)
+	sed -E -e 's/\[1:0\]( +event_(req|ack))/[2:0]\1/' -e 's/\[34:0\]( +cfg_snapshot)/[35:0]\1/' \
+	  -e 's/^module psw_ring_node \(/module psw_ring_node #(parameter [15:0] REVISION = 0) (/' $< > $@
+	test $$(grep -c '\[2:0\] *event_' $@) -eq 2
+	test $$(grep -c '\[35:0\] *cfg_snapshot' $@) -eq 1
+	grep -q 'module psw_ring_node #(parameter' $@
+
+$(R20_PROOF_SOURCE)/design.json: $(R20_DESIGN) $(R20_RTL_FILES)
+	@test -n "$(R20_RTL_FILES)" || { echo "no RTL files: $(R20_DESIGN) is missing or lists none"; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(R20_RTL_FILES) $(@D)/rtl/
+	sed 's|"rtl_2_0/|"rtl/|' $(R20_DESIGN) > $@
+
+# 2.0 RTL AND MUTANTS
+$(R20_PROOF_DIR)/gold/cut.json: $(R20_PROOF_SOURCE)/design.json $(R20_PROOF_DIR)/boxes.v tests/mutant_proofs/cut_design.py
+	@mkdir -p $(@D)
+	$(call r20_proof_read,$(R20_PROOF_SOURCE)/,$(@D)/read)
+	$(call mutant_proof_cut,$(@D)/read,$@)
+
+$(R20_PROOF_DIR)/m%/src/mutant.txt: $(R20_PROOF_SOURCE)/design.json tests/mutant_proofs/mutate.py
+	rm -rf $(@D)
+	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/mutate.py $(call r20_proof_edit,$*) $(@D) --root $(R20_PROOF_SOURCE)
+	sed -i 's/^/2.0 mutant $* is /' $@
+
+$(R20_PROOF_DIR)/m%/cut.json: $(R20_PROOF_DIR)/m%/src/mutant.txt $(R20_PROOF_DIR)/boxes.v tests/mutant_proofs/cut_design.py
+	$(call r20_proof_read,$(@D)/src/,$(@D)/read)
+	$(call mutant_proof_cut,$(@D)/read,$@)
+
+# MITER AND PROOF
+# The lanes are those of 1.3, so the miter takes the 1.3 form of the 1.0 options.
+$(R20_PROOF_DIR)/m%/share.args: $(wildcard tests/mutant_proofs/mutant*.args)
+	@mkdir -p $(@D)
+	sed -E 's/\\\.result_q\$$=/\\.(result_q|result_saturated)$$=/' \
+	  tests/mutant_proofs/mutant$(call r20_proof_edit,$*).args > $@
+	grep -q 'result_saturated' $@
+
+$(R20_PROOF_DIR)/m%/induction.json: $(R20_PROOF_DIR)/gold/cut.json $(R20_PROOF_DIR)/m%/cut.json \
+    tests/mutant_proofs/build_miter.py $(R20_PROOF_DIR)/m%/share.args
+	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/build_miter.py $(R20_PROOF_DIR)/gold/cut.json \
+	  $(@D)/cut.json $@ --share @$(@D)/share.args
+
+$(R20_PROOF_DIR)/m%/status: $(R20_PROOF_DIR)/m%/induction.json tests/mutant_proofs/induction.sby
+	rm -rf $(@D)/induction
+	cp tests/mutant_proofs/induction.sby $(@D)/induction.sby
+	cd $(@D) && status=0 && timeout $(MUTANT_PROOF_SECONDS) sby -f induction.sby > induction.log 2>&1 \
+	  || status=$$?; echo "sby exit $$status" >> induction.log
+	grep -h "DONE\|sby exit" $(@D)/induction.log > $@
+
+$(R20_PROOF_DIR)/m%/proved: $(R20_PROOF_DIR)/m%/status
+	@if grep -q "DONE (PASS" $<; then \
+	  cp $< $@; cat $(@D)/src/mutant.txt $@; \
+	else \
+	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "2.0 mutant $*: not proved"; exit 1; \
+	fi
+
+$(R20_PROOF_DIR)/m%/refuted: $(R20_PROOF_DIR)/m%/induction.json tests/mutant_proofs/induction.sby
+	rm -rf $(@D)/bmc $@
+	sed -e 's/^mode prove/mode bmc/' -e 's/^depth .*/depth $(MUTANT_PROOF_BMC_DEPTH)/' \
+	  tests/mutant_proofs/induction.sby > $(@D)/bmc.sby
+	cd $(@D) && status=0 && timeout $(MUTANT_PROOF_SECONDS) sby -f bmc.sby > bmc.log 2>&1 || status=$$?; \
+	  echo "sby exit $$status" >> bmc.log
+	@if grep -q "DONE (FAIL" $(@D)/bmc.log; then \
+	  grep -h "failed assertion\|DONE" $(@D)/bmc.log > $@; cat $(@D)/src/mutant.txt $@; \
+	else \
+	  tail -3 $(@D)/bmc.log; echo "2.0 mutant $*: no counterexample"; exit 1; \
+	fi
+
+# REVISION MUTANT
+# Mutant 10 ties pin A of u_ring_node.u_revision.g_bit[6].u_bit to 0 in place of the tie-low net. It lies inside
+# the ring node box, so the miter above cannot see it. Instead the ring node with the mutant is proved equal to
+# the 2.0 ring node at every output, its registers matched by name, with the kit's models of the three cells.
+# The same edit with the pin tied to 1 flips bit 6 of REVISION and must be left unproved at that bit.
+R20_REVISION_DIR := $(R20_PROOF_DIR)/revision
+
+# $(1) value of the pin
+r20_revision_edit = sed 's/\(\.A (VALUE\[bit_index\] ? tie_high : \)tie_low)/\1(bit_index == 6) ? 1'\''b$(1) : tie_low)/'
+
+# $(1) folder of the mutated psw_revision.v
+r20_revision_equivalence = yosys -q -l $(1)/equivalence.log -p ' \
+  read_slang --top psw_ring_node --ignore-timing --ignore-assertions $(R20_REVISION_DIR)/cells.v \
+    rtl_2_0/psw_synchronizer.v rtl_2_0/psw_revision.v rtl_2_0/psw_ring_node.v; \
+  proc; flatten; opt_clean; rename psw_ring_node gold; design -stash gold; \
+  read_slang --top psw_ring_node --ignore-timing --ignore-assertions $(R20_REVISION_DIR)/cells.v \
+    rtl_2_0/psw_synchronizer.v $(1)/psw_revision.v rtl_2_0/psw_ring_node.v; \
+  proc; flatten; opt_clean; rename psw_ring_node mutant; design -stash mutant; \
+  design -copy-from gold -as gold gold; design -copy-from mutant -as mutant mutant; \
+  equiv_make gold mutant equiv; hierarchy -top equiv; equiv_simple -seq 2; equiv_induct; equiv_status'
+
+$(R20_REVISION_DIR)/cells.v: $(CELL_MODELS)
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	awk '/^module (TIELOx1|TIEHIx1|BUFx2)_ASAP7_75t_R /,/^endmodule/' $(CELL_MODELS) > $@
+	test $$(grep -c '^module' $@) -eq 3
+	test $$(grep -c '^[[:space:]]*buf (' $@) -eq 3
+
+$(R20_REVISION_DIR)/m10/psw_revision.v: rtl_2_0/psw_revision.v
+	@mkdir -p $(@D)
+	$(call r20_revision_edit,0) $< > $@
+	! cmp -s $< $@
+
+$(R20_REVISION_DIR)/high/psw_revision.v: rtl_2_0/psw_revision.v
+	@mkdir -p $(@D)
+	$(call r20_revision_edit,1) $< > $@
+	! cmp -s $< $@
+
+$(R20_REVISION_DIR)/%/equivalence.log: $(R20_REVISION_DIR)/%/psw_revision.v $(R20_REVISION_DIR)/cells.v \
+    rtl_2_0/psw_ring_node.v rtl_2_0/psw_synchronizer.v
+	$(call r20_revision_equivalence,$(@D)) && status=0 || status=$$?; echo "yosys exit $$status" >> $@
+
+$(R20_REVISION_DIR)/m10/proved: $(R20_REVISION_DIR)/m10/equivalence.log
+	@grep -h "^Found .* \$$equiv cells in equiv\|Of those cells\|yosys exit" $< | tee $@.tmp
+	@if grep -q "yosys exit 0" $< && grep -q "Of those cells [1-9][0-9]* are proven and 0 are unproven" $<; then \
+	  mv $@.tmp $@; echo "2.0 mutant 10: u_ring_node equal to the 2.0 ring node at every output"; \
+	else \
+	  rm -f $@.tmp $@; echo "2.0 mutant 10: not proved"; exit 1; \
+	fi
+
+$(R20_REVISION_DIR)/high/unproved: $(R20_REVISION_DIR)/high/equivalence.log
+	@grep -h "Of those cells\|Unproven\|yosys exit" $< | tee $@.tmp
+	@if grep -q "yosys exit 0" $< && grep -q 'Unproven .*\\u_revision\.value_gold \[6\]' $<; then \
+	  mv $@.tmp $@; echo "tie_low stuck at 1 on g_bit[6]: ring node not proved equal at bit 6 of REVISION"; \
+	else \
+	  rm -f $@.tmp $@; echo "tie_low stuck at 1 on g_bit[6]: the check did not single out bit 6"; exit 1; \
+	fi
