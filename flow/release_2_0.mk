@@ -119,6 +119,16 @@ release-2.0-handoff: $(R20_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).l
 	python3 eco/compare_abstract.py $(RELEASE_1_0)/views/$(DESIGN).lef $(R20_RESULTS)/views/$(DESIGN).lef || status=1; \
 	exit $$status
 
+# HOLD AT THE MACRO PINS
+# The worst hold slack at FF into each macro's pin groups, which step 2's macro clock gates must keep.
+.PHONY: release-2.0-macro-hold
+release-2.0-macro-hold: FLOW_THREADS = 4
+
+release-2.0-macro-hold: $(R20_RESULTS)/6_final.odb
+	RESULTS_DIR=$(R20_RESULTS) $(call run_layout,scripts/macro_pin_hold.tcl) \
+	  > $(R20_RESULTS)/logs/macro_pin_hold.log 2>&1 || { tail -3 $(R20_RESULTS)/logs/macro_pin_hold.log; exit 1; }
+	sed -n '/^macro /,$$p' $(R20_RESULTS)/logs/macro_pin_hold.log
+
 # RELEASE 2.0 SIGN-OFF
 # The whole run, the own checks with the spare check, the clock report, the hand-off checks, the mutant proofs
 # and the checks of the 2.0 sources against 1.3. The case data of the bench come from the 1.1 sources.
@@ -130,7 +140,7 @@ signoff-2.0: release-2.0-layout release-2.0-views release-1.1-source
 	status=0; \
 	signoff run signoff/trogon_psw_2_0.toml -j 8 $(SIGNOFF_2_0_ARGS) || status=1; \
 	$(MAKE) --no-print-directory release-2.0-own || status=1; \
-	$(MAKE) --no-print-directory release-2.0-clock-report || status=1; \
+	$(MAKE) --no-print-directory release-2.0-clock-report release-2.0-macro-hold || status=1; \
 	$(MAKE) --no-print-directory release-2.0-handoff || status=1; \
 	$(MAKE) --no-print-directory release-2.0-mutant-proofs release-2.0-mutant-proof-fails || status=1; \
 	$(MAKE) --no-print-directory release-2.0-bench-compare release-2.0-bench-compare-fails \
