@@ -119,6 +119,23 @@ release-2.0-handoff: $(R20_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).l
 	python3 eco/compare_abstract.py $(RELEASE_1_0)/views/$(DESIGN).lef $(R20_RESULTS)/views/$(DESIGN).lef || status=1; \
 	exit $$status
 
+# SPARE NETLIST CHECK
+# The netlist with the spares must hold every synthesized cell as it was and add only spares, each on its own
+# island's tie-low net and its flip-flops' clocks. The check must fail on a copy whose first spare inverter
+# reads a net of the design.
+.PHONY: release-2.0-spare-netlist release-2.0-spare-netlist-fails
+
+release-2.0-spare-netlist: $(R20_RESULTS)/1_synth.v
+	python3 scripts/check_spare_netlist.py $(R20_RESULTS)/synth/1_synth.v $(R20_RESULTS)/1_synth.v
+
+release-2.0-spare-netlist-fails: $(R20_RESULTS)/1_synth.v
+	perl -0pe 's/(spare_0_inv_0 \(\n\s*\.A\()spare_0_low/$${1}_00001_/' $(R20_RESULTS)/1_synth.v \
+	  > $(R20_RESULTS)/synth/spoiled_spares.v
+	! cmp -s $(R20_RESULTS)/1_synth.v $(R20_RESULTS)/synth/spoiled_spares.v
+	! python3 scripts/check_spare_netlist.py $(R20_RESULTS)/synth/1_synth.v $(R20_RESULTS)/synth/spoiled_spares.v \
+	  > $(R20_RESULTS)/synth/spoiled_spares.log 2>&1
+	grep -F 'FAIL spare netlist: spare_0_inv_0/A is on _00001_, outside its island' $(R20_RESULTS)/synth/spoiled_spares.log
+
 # HOLD AT THE MACRO PINS
 # The worst hold slack at FF into each macro's pin groups, which step 2's macro clock gates must keep.
 .PHONY: release-2.0-macro-hold
@@ -139,7 +156,7 @@ SIGNOFF_2_0_ARGS ?=
 signoff-2.0: release-2.0-layout release-2.0-views release-1.1-source
 	status=0; \
 	signoff run signoff/trogon_psw_2_0.toml -j 8 $(SIGNOFF_2_0_ARGS) || status=1; \
-	$(MAKE) --no-print-directory release-2.0-own || status=1; \
+	$(MAKE) --no-print-directory release-2.0-own release-2.0-spare-netlist release-2.0-spare-netlist-fails || status=1; \
 	$(MAKE) --no-print-directory release-2.0-clock-report release-2.0-macro-hold || status=1; \
 	$(MAKE) --no-print-directory release-2.0-handoff || status=1; \
 	$(MAKE) --no-print-directory release-2.0-mutant-proofs release-2.0-mutant-proof-fails || status=1; \

@@ -62,6 +62,7 @@ step flow make ci-flow
 # RELEASE 2.0 SPARE STAGES
 # Synthesis, the spare netlist and the floorplan of 2.0, up to the placed and fixed spare islands.
 step spares-2.0 make build/trogon_psw_2_0/3_pdn.odb
+step spare-netlist-2.0 make release-2.0-spare-netlist release-2.0-spare-netlist-fails
 
 # The 1.1 bench, its coverage and mutants start once the 1.0 ones are done, beside the last layout steps.
 # The four function runs below share 11 cores, and the steps in the foreground take four at a time.
