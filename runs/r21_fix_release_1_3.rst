@@ -110,9 +110,12 @@ pin (what it carries)                setup before    setup after    hold before 
 ``out_data[0]/D``                    5,446.08        5,272.70       42.16             91.72
 ===================================  ==============  =============  ================  ===============
 
-The full table of 29 pins is in the excerpt. Every new link keeps at least
-321.6 ps of setup at SS and 39.6 ps of hold at FF over both modes, so no
-spare buffer, hold cell or longer route was needed. The block's flow slack
+The full table of 29 pins is in the excerpt. Of these pins of 1.2 nets, the
+copy load ``_78673_/Y`` keeps the least setup, 215.78 ps at SS. Every new
+link, the output net of each of the 24 spare gates that the fix brought into
+use, keeps at least 321.7 ps of setup at SS (``spare_4_nand_0/Y``) and
+39.6 ps of hold at FF over both modes, so no spare buffer, hold cell or
+longer route was needed. The block's flow slack
 is unchanged at +24.86 ps setup at SS and +12.28 ps hold.
 
 What was checked and what was not
