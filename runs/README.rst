@@ -35,6 +35,9 @@ r21    bf9a873   1.3 metal-only fix     +24.9 (flow)     0          +12.3       
 r22    75d6d42   1.0 and 1.1 PASS, 1.2  +35.6 (1.3)      0          +9.0                  0      52,665    13,640
                  and 1.3 OPEN (tool
                  items)
+r23    ‖         1.3 power breakdown
+r24    0757b8e   2.0 baseline, SIGNOFF  +37.9 (2.0)      0          +8.1      79          0      52,514
+                 PASS
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
@@ -42,18 +45,21 @@ r22    75d6d42   1.0 and 1.1 PASS, 1.2  +35.6 (1.3)      0          +9.0        
 record.
 § Working tree of the ECO from 85f1556 to 0733fa1; its last layout is the one that r16 rebuilt.
 ¶ Working trees of the spare ECO from 5b45866 to 6e30282; its last layout is the one that r20 rebuilt.
+‖ Working tree on a3b744f; the scripts that it ran were committed unchanged in 85723b5.
 
 Records: r01_first_placement.rst, r02_lane_count.rst, r03_mutant_read.rst,
 r04_placement_five_lanes.rst, r05_mutant_survivors.rst, r06_core_reset_copy.rst, r07_back_end.rst,
 r08_whole_signoff.rst, r09_closure.rst, r10_mutant_proofs.rst, r11_fast_corner_arcs.rst, r12_views.rst,
 r13_release_signoff.rst, r14_release_bars.rst, r15_eco_release_1_1.rst, r16_release_1_1_signoff.rst,
 r17_release_1_1_bars.rst, r18_eco_release_1_2.rst, r19_metal_rehearsal.rst, r20_release_1_2_signoff.rst,
-r21_fix_release_1_3.rst, r22_release_1_3_signoff.rst.
+r21_fix_release_1_3.rst, r22_release_1_3_signoff.rst, r23_power_1_3.rst,
+r24_release_2_0_baseline.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
 for 1.0 (rows ``trogon_psw``) and by the same runs of
 ``signoff/trogon_psw_1_1.toml`` for 1.1 (rows ``trogon_psw_1_1``) and
 ``signoff/trogon_psw_1_2.toml`` for 1.2 (rows ``trogon_psw_1_2``) and
-``signoff/trogon_psw_1_3.toml`` for 1.3 (rows ``trogon_psw_1_3``, r22), and holds
+``signoff/trogon_psw_1_3.toml`` for 1.3 (rows ``trogon_psw_1_3``, r22) and
+``signoff/trogon_psw_2_0.toml`` for the 2.0 baseline (rows ``trogon_psw_2_0``, r24), and holds
 the figures that later whole runs are held to. runs/excerpts/ keeps
 the closing lines of the sign-off reports.

@@ -6,7 +6,8 @@ POWER_RELEASE ?= 1.3
 POWER_OTHER ?= 2.0
 POWER_WORK := build/power_work
 power_tag = $(subst .,_,$(1))
-power_out = build/signoff/power_$(call power_tag,$(1))
+# POWER_OUT_1_3 or POWER_OUT_2_0 can name another out folder, such as that of a whole run.
+power_out = $(or $(POWER_OUT_$(call power_tag,$(1))),build/signoff/power_$(call power_tag,$(1)))
 power_netlist = build/trogon_psw_$(call power_tag,$(1))/6_final.v
 power_config = signoff/trogon_psw_$(call power_tag,$(1)).toml
 power_inputs = $(call power_out,$(1)) $(call power_netlist,$(1)) --config $(call power_config,$(1))
