@@ -630,3 +630,194 @@ runs/: r21 is the fix and r22 the sign-off from a clean checkout.
      - minor
      - Text corrected; ``compare_masks.py --list-metal`` committed.
      - this document; ``make release-1.3-masks`` (r22)
+
+Release 2.0 plan review
+-----------------------
+
+Two reviewers, working apart, read the release 2.0 section of the
+architecture before the first step began and gave PR1 to PR9, which the
+plan (doc/plan.rst, "Release 2.0") answers. A third reviewer, who had not
+seen those, read the written plan, the 2.0 RTL, the spare stages, the 2.0
+configuration, the power record r23 and a first baseline sign-off report,
+and gave PR10 to PR23. Runs are named as in runs/: r23 is the power of 1.3
+and r24 the baseline's sign-off from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR1
+     - With the bench locked, a mutant that opens a new enable changes no
+       output, and the plan did not say how enables are chosen or listed.
+     - serious
+     - The plan fixes the list of new enables and the mutants each could
+       leave; the bench is locked with a pending list of ``*``.
+     - plan, "New enables and their mutants"; step 2's mutants item and
+       proofs
+   * - PR2
+     - A core reset while a newly gated group's gate is closed leaves stale
+       state; a gated synchronizer or reset sequence can stall.
+     - serious
+     - Each new enable includes the reset of its registers; the
+       synchronizers, reset sequence, configuration copy and the other
+       named registers stay ungated.
+     - core_reset and ring_reset runs of the locked bench; four-state reset
+       on the step 2 netlist
+   * - PR3
+     - The lock does not hold the design file's runs and arguments, so a
+       shorter workload would lower the power figure.
+     - serious
+     - Goals hold ``workload_ns`` and ``bench_rebuild_cycles`` to 1.3's
+       within 1%; ``scripts/compare_bench.py`` holds the bench part and
+       files to 1.3's.
+     - goals of r24; ``make release-2.0-bench-compare-fails``
+   * - PR4
+     - A fixed 40 ps macro lead, derived for a buffer at the pin, no longer
+       holds with a gate in the branch and a rebuilt tree.
+     - serious
+     - The lead is derived again against each macro's earliest launching
+       register with the gate's delay counted.
+     - ``make release-2.0-macro-hold`` in r24 (before) and step 2 (after);
+       gating checks
+   * - PR5
+     - The baseline is a fresh layout with spares, so its power may differ
+       from 1.3's; "margin" was undefined; the enable's timing was named as
+       the hazard.
+     - minor
+     - The baseline's gap is measured and explained (r24); spent slack keeps
+       +10 ps at SS and the SDC's margins stay; the gate's delay and drive
+       are the hazard.
+     - r24 power comparison; plan, "The recovery"
+   * - PR6
+     - Spares that equivalence leaves undecided keep 2.0 from PASS; step 2
+       could remove the ungated leaves of control spares.
+     - serious
+     - The spares enter at a netlist stage of their own, which is the
+       sign-off's synthesized netlist; the ungated leaves kept are named.
+     - ``equiv`` of r24 (every spare decided); plan, "Spares in step 2"
+   * - PR7
+     - A register-matched proof cannot show that the recovery changed only
+       power.
+     - serious
+     - Step 2 proves the recovered RTL equal to the baseline's at the
+       outputs over time, with the registers expected to differ listed.
+     - step 2's proof target and record
+   * - PR8
+     - A rebuilt tree moves the clock arrival at the port registers.
+     - serious
+     - The views' port timing is compared with 1.3's for each interface at
+       SS and FF.
+     - clock reports of 1.3 and 2.0 in r24; step 2's comparison
+   * - PR9
+     - The macro gates save about half, not most; a REVISION parameter
+       would give constants; the power target's place.
+     - minor
+     - Measured at 70% (R1); REVISION bits are buffers on ties; the target
+       is a goal of the 2.0 configuration.
+     - r23 duty; ``make release-2.0-rtl-equivalence``; plan
+   * - PR10
+     - The target's margin was worked out against 1.3, while the first
+       baseline run read 72.3 mW.
+     - serious
+     - The target and R1 are worked out on the baseline's figure, with the
+       margin left stated.
+     - r24 power; plan, "Proposed target"
+   * - PR11
+     - R1 rests on the abstract macro model, which charges its clock on
+       every edge, but was presented as a firm saving.
+     - serious
+     - R1, the sum and the target are marked as estimates on that model.
+     - step 2: each macro's internal power against 2.851 mW × duty
+   * - PR12
+     - The 1.0 tree stage hangs each macro pin on its own buffer, matched by
+       the pin's net, so an RTL gate stops it; a flow-added gate would be
+       missing from the synthesized netlist.
+     - serious
+     - The gate is in the RTL; step 2 gives 2.0 its own tree and repair
+       stages, which place, size and tap the gate.
+     - ``equiv`` clocks item and ``make release-2.0-macro-hold`` in step 2
+   * - PR13
+     - R3's enable was loose: ``state`` returns to idle while ``open_rows``
+       and the pipes still move, the gated set was incomplete, and the
+       accept compare would feed a gate.
+     - serious
+     - Enable of registered ``strobe``, ``busy`` and ``core_reset``; the
+       registers behind it listed.
+     - core_reset runs; a mutant with ``busy`` replaced; SS slack at the
+       gate's enable
+   * - PR14
+     - The registers expected to differ in step 2's proof were wrong.
+     - serious
+     - The list names the macro clock pins, the write entries, ``tag_pipe``,
+       ``open_rows`` and ``live_pipe``.
+     - step 2's undecided points against the list
+   * - PR15
+     - The spares at the issue state keep 1.2's points and clocks, while the
+       2.0 placement moved most of it 60 um east; after R3 no spare would
+       sit on its gate.
+     - serious
+     - Step 2 chooses those islands' clocks from the 2.0 placement, one
+       behind the new gate and one ungated, and the check gains a reach
+       item for gated spares.
+     - step 2's spare check and a spoiled copy; open on the baseline
+   * - PR16
+     - The skid group was ambiguous, ``skid_valid`` must stay ungated, and
+       the skid's open mutant is not power-only; ``out_ready`` would reach
+       a gate.
+     - serious
+     - The registers are named, ``skid_valid`` stays ungated, the enable
+       comes from registered state, the mutant is stated.
+     - back-pressure runs; plan table
+   * - PR17
+     - PR3 was not answered in the plan.
+     - serious
+     - The plan states the goals, the bench comparison and the lock before
+       step 2.
+     - plan, "Sources and bench"
+   * - PR18
+     - The write entries' mutants and cost were misstated; ``corr_valid``
+       becomes a new path into a gate's enable.
+     - minor
+     - Table corrected; the path is read at SS in step 2 and covered by the
+       ``corr_*`` comparison.
+     - step 2's slack and port comparison
+   * - PR19
+     - The synthesized netlist of the sign-off is written by a script, so
+       equivalence proves the layout equal to the script's output.
+     - minor
+     - ``scripts/check_spare_netlist.py`` checks that the stage adds only
+       spares on their own ties and clocks; the ``rtl`` check compares with
+       the RTL.
+     - ``make release-2.0-spare-netlist-fails``; ``rtl`` of r24
+   * - PR20
+     - The macro-lead text mixed insertion figures and took a hold slack
+       for a requirement.
+     - minor
+     - The derivation uses the baseline's FF arrival and names the change
+       to the lead's reference.
+     - ``make release-2.0-macro-hold`` (r24)
+   * - PR21
+     - R3 to R5 were optimistic: the idle share was the lanes', and R5 was
+       a guess.
+     - minor
+     - R3 and R4 are upper bounds to be measured; R5 claims nothing.
+     - step 2's duty run
+   * - PR22
+     - The plan named review rows and run figures that did not yet exist,
+       miscounted the west strip's flip-flops and summed overlapping
+       classes.
+     - minor
+     - Text corrected; this table and r24 written.
+     - this document; r24
+   * - PR23
+     - The REVISION bits are buffers with constant outputs, unlike 1.3's
+       read path.
+     - minor
+     - The plan says why: a tie-fed gate is what a metal fix can change.
+       The structure check passes.
+     - ``structure`` of r24; a tie move is not yet rehearsed

@@ -801,3 +801,370 @@ has 24 gates. About 60 nets are rerouted, against the goal of 300. Release
 ports, pins, pin order, outline and clock tree are kept, with the three
 renamed flip-flops listed, and the wires of M1, M8, M9, V7 and V8 under
 ``layers``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a respin of the base layers with the function of 1.3, made
+to cut the block's power on its workload. The chip carries 64 slices, so a
+milliwatt of the slice is 64 on the chip. It comes in two steps. The first
+builds the 2.0 sources and bench, lays out a baseline with the 1.0 flow and
+the spares designed in, measures where the power goes and plans the
+recovery below. The second makes the recovery and releases 2.0. Releases
+1.0 to 1.3 stay buildable and keep their sign-off. References such as (PR4)
+are rows of the release 2.0 review in doc/design_review.rst.
+
+Sources and bench
+~~~~~~~~~~~~~~~~~
+
+The 2.0 RTL (``rtl_2_0/``) is the 1.3 RTL written out as whole files.
+REVISION is a parameter of ``trogon_psw`` whose default reads 0x0200. Its
+bits are buffers on the tie-high or the tie-low net of ``psw_revision``,
+which synthesis keeps as cells, so that a 2.x metal fix changes the minor
+number by moving a buffer's input to the other tie net (PR9). The buffers'
+outputs are constant by design, unlike the 1.3 read path, whose REVISION
+bits are the address decode itself. A gate whose input lands on a tie is
+what a metal fix can change, and a parameter alone would give constants
+that synthesis folds away. The sign-off's structure check passes with them.
+The flow holds the 18 cells under ``dont_touch``. The bench (``tb/release_2_0/``) is
+the 1.3 bench with the REVISION expectation alone at 0x0200, and
+``design_2_0.json`` names it with the twelve runs of 1.3 and their
+arguments. The bench reads its cases from ``build/release_1_1/tests/cases``,
+as the 1.3 bench does, so ``make release-1.1-source`` is a prerequisite of
+the 2.0 sign-off. The model (``model_2_0/``) is that of 1.1, since 1.3 did
+not change the arithmetic.
+
+The runs and their arguments sit in the design file, which the lock does
+not hold, and a shorter workload would lower the macros' duty and the power
+figure (PR3). So the 2.0 configuration holds ``workload_ns`` and
+``bench_rebuild_cycles`` to the 1.3 figures within 1% (23,347.48 ns in r23,
+4,286 cycles in r22), and ``scripts/compare_bench.py`` holds the bench part
+of ``design_2_0.json`` and the bench files to 1.3's, with the REVISION lines
+of ``tests/release_2_0_bench.diff`` as the only difference. It fails on one
+changed argument and on one changed bench line
+(``make release-2.0-bench-compare-fails``). Before step 2 the bench folder
+is copied into the locked limits with a pending list of the one row ``*``,
+so that step 2 works against a locked bench.
+
+Baseline layout
+~~~~~~~~~~~~~~~
+
+The baseline is the 1.0 flow with its floorplan, pins, outline, SDC and
+settings, run on the 2.0 netlist in ``build/trogon_psw_2_0``. The spare
+islands of 1.2 are designed in rather than added by an ECO:
+
+* A netlist stage (``flow/spare_netlist.py``) adds the islands to the
+  synthesized netlist before the floorplan, each flip-flop on the clock
+  that the island table ``flow/spare_islands.txt`` gives it: a lane's gate,
+  another clock gate, the ungated ``clk`` or ``ring_clk``. That netlist is
+  the synthesized netlist of the sign-off, so equivalence meets every spare
+  in both designs and decides it (PR6). Sign-off's equivalence then proves
+  the layout equal to the stage's output, so the stage is checked itself:
+  ``scripts/check_spare_netlist.py`` finds every synthesized cell unchanged
+  and every added cell a spare on its own ties and clocks, and fails on a
+  spare that reads a net of the design. The ``rtl`` check compares the
+  layout with the RTL as well.
+* The table takes the 45 island points and flip-flop clocks that the 1.2
+  ECO chose on the routed 1.1 layout (run r18), whose floorplan and cell
+  count 2.0 shares. Islands 12, 23 and 31 take a flip-flop on their lane's
+  gate in place of 1.2's choice, because the 2.0 placement brings that
+  lane's registers within 12 um of them. The 1.3 fix used 24 gates and 3 flip-flops on the five
+  islands of the west strip and then ran short near the ring node, so 2.0
+  adds three islands there: one at the command checks of the sequencer
+  (strobe, masks and event flags) with two ungated ``clk`` flip-flops, and
+  two beside the ring node with three ``ring_clk`` and one ungated ``clk``
+  flip-flop. The west strip then has eight islands, 96 logic spares, eight
+  flip-flops on ``ring_clk`` and seven on the ungated ``clk``, against five
+  islands, 60 logic spares, five and four in 1.2.
+* A stage between the power grid and the first placement
+  (``flow/spare_place.tcl``) places each island's cells in the free sites
+  nearest its point, inside its lane and slot column and clear of the
+  macros, their halos and the hold-buffer bands, and fixes them. The two
+  flip-flops of each pair go first, side by side in one row. Logic spares
+  and ties get ``dont_touch``. The flip-flops stay free, join the leaves of
+  their clock as the tree is built and the chains as they are stitched.
+* The spare check of 1.2 runs on the baseline and now guards a
+  side-by-side pair on ``ring_clk`` and one on the ungated ``clk`` (TR13 of
+  1.3). It must fail on a copy with the ``clk`` pairs split.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of the sign-off's power check on the workload at TT,
+broken down by ``scripts/power_breakdown.py`` (``make power-breakdown``), for
+1.3 in run r23 and for the 2.0 baseline in run r24. The duty of each macro's
+``ce`` and each clock gate's enable over the same workload comes from the RTL
+with a monitor beside the bench (``make power-duty``), and is the same for
+1.3 and 2.0.
+
+======================  ===========  ===========  ==========
+figure (mW)             1.3 (r23)    2.0 (r24)    difference
+======================  ===========  ===========  ==========
+power                   71.447       71.955       +0.508
+internal                35.261       35.596       +0.335
+switching               11.135       11.308       +0.173
+leakage                 1.051        1.051        0.000
+clock                   4.041        4.316        +0.275
+sequential              9.185        9.128        −0.057
+combinational           10.247       10.528       +0.281
+macros                  47.974       47.983       +0.009
+======================  ===========  ===========  ==========
+
+Both ran the same workload of 23,347.48 ns.
+
+* The macros are two thirds of the figure. Of their 48.0 mW, 24.0 mW are the
+  3 mW a macro that the limits add, which no design change moves. The
+  macro's Liberty charges 1.345 pJ on each edge of its clock pin whether
+  ``ce`` is high or not, so every macro draws 2.85 mW of internal power at
+  1,059.84 MHz, while its ``ce`` is high on 23.5% to 37.3% of the cycles
+  (mean 30.2%). The macros hang on the ungated tree, each behind a BUFx12f.
+* The standard cells draw 23.5 mW. By unit, the five lanes take 12.7 mW,
+  the crossbar 2.2 mW, the correction banks 1.5 mW, the packer 1.2 mW, the
+  sequencer 1.0 mW, the row buffer 0.5 mW and the clock trees 4.0 mW. By
+  class, the trees take 4.0 mW (2.5 mW behind the clock gates, 1.5 mW on
+  the ungated ``clk`` trunk), the flip-flops 9.1 mW (7.2 mW behind a gate,
+  1.9 mW on ungated ``clk``) and the other logic 10.2 mW. The workload runs
+  the worst subset back to back, so the lanes' gates are open on 83% of the
+  cycles and the crossbar's on 81%, and their gating saves little here.
+* The ungated ``clk`` flip-flops are the sequencer (644, 0.88 mW), the
+  packer's output registers and control (277, 0.39 mW), the bank registers
+  (95, 0.14 mW), the core configuration (56) and small groups in the lanes,
+  crossbar and row buffer.
+* Write entry 0 of the correction banks is clocked on 87% of the cycles and
+  entry 1 on 12%, because the entry gate's enable is ``corr_ready`` with
+  the write pointer and not the write itself.
+* Leakage is 1.05 mW at TT, 1.03 mW of it the macros' typical view. The
+  standard cells leak 0.02 mW at TT and 0.21 mW at SS 100 C (the flow's
+  own report, ``scripts/leakage_report.tcl``), which is not a target.
+* The baseline draws 0.51 mW (0.7%) more than 1.3. The clock trees
+  take 0.28 mW of it: the baseline's tree is built afresh, with 739 cells
+  against 742 but more wire behind the gates (+0.15 mW) and on the trunk
+  (+0.12 mW). The other logic takes 0.25 mW, spread over the lanes by
+  placement (lane 3 −0.17 mW, lanes 0 and 4 +0.13 and +0.15 mW). The 52 more
+  spares add 0.01 mW, since they never switch, and 26 more hold buffers
+  0.04 mW. No unit or class moves by more than a few percent, so the target
+  below is set from the baseline with this gap.
+
+The recovery
+~~~~~~~~~~~~
+
+The second step makes the changes below, in the order in which we expect
+them to pay. Savings are worked out from the r23 breakdown and the duty
+table at TT on the workload. R1 rests on the macro's abstract Liberty
+model, which charges its clock pin on every edge. A real memory that gates
+its clock inside would gain less, so R1, the sum and the target are
+estimates on that model, as every macro figure of the block is. Nothing of
+this enters the 2.0 sources or bench in the first step.
+
+=====  =========================================  ==========  =====================================
+step   change                                     saving      worked out as
+=====  =========================================  ==========  =====================================
+R1     a clock gate on each macro's clock,        15.9 mW     2.851 mW × (1 − ce duty), summed
+       enabled by that macro's registered ``ce``              over the eight macros (5.58)
+R2     the write entry gates of the correction    0.1 mW      entry 0 at 87% drawing 0.145 mW,
+       banks enabled by the write itself                      entry 1 at 12% drawing 0.034 mW
+R3     a gate on the sequencer's issue state      0.1 mW      at most its share of 0.88 mW, on
+                                                              the cycles with ``busy`` low
+R4     gates on the packer's skid data and the    0.1 mW      at most half of the skid's share
+       banks' address registers                               of 0.39 mW and of 0.14 mW
+R5     a clock tree built for the gated load      not         no cause measured yet
+                                                  estimated
+=====  =========================================  ==========  =====================================
+
+The sum is about 16.2 mW without R5. On the 2.0 baseline's 71.96 mW
+(r24) that gives about 55.8 mW.
+
+* R1, macro clock gates. A ``psw_clock_gate`` goes into each ``g_macro``
+  of the RTL, enabled by ``ce_q``, and drives the macro's ``clk``. The
+  gate's latch takes its enable while ``clk`` is low, so the edge after
+  ``ce_q`` rises is the one that reaches the macro, which is the edge at
+  which the macro samples ``ce_q`` now. ``read_q`` follows only edges that
+  the macro saw, and a write edge returns the old word, which nothing
+  loads, so the read path is unchanged. The enable is launched a full cycle
+  ahead, so its setup at the gate is not the hazard. The gate's delay and
+  drive in the macro's branch are (PR4, PR5). The 1.0 flow cannot take the
+  gate as it stands: ``flow/cts.tcl`` hangs each macro pin on a BUFx12f fed
+  from a leaf of the ``clk`` tree, matched by the pin's net, and
+  ``flow/cts_repair.tcl`` aims its input 40 ps ahead of the mean launching
+  register. Step 2 gives 2.0 its own copies of these two stages, which place
+  the gate beside the pin and fix it, size it to drive the pin as the buffer
+  did (ICGx4 to ICGx8DC, so ``psw_clock_gate`` takes the size as a
+  parameter), keep it out of the tree's sinks and tap its ``CLK`` for the
+  lead below. The gate is in the RTL, so the synthesized netlist and the
+  layout agree on the macros' clocks. Cost: eight gates for eight buffers,
+  about 2 um2. The gate's own clock pin replaces the buffer's on the same
+  trunk net, and the wire to the macro stops switching on 70% of the
+  cycles, so its own power is about that of the buffer. Hold buffers at the
+  macro pins, if the lead falls short, cost up to about 0.2 mW. Risk: the
+  macros' input hold (PR4). Check: the sign-off's gating checks at SS and
+  FF in both modes, ``make release-2.0-macro-hold`` before and after, each
+  macro's Liberty internal power against 2.851 mW × duty, and the proof of
+  step 2 below. The architecture expected about half of the macros' 23 mW
+  (PR9). The measured duty gives 70%: each macro's ``ce`` is high on 23.5%
+  to 37.3% of the cycles, though a pair's read register loads on 51% to 57%.
+  A read enable for each bank adds nothing, because ``read_hit`` is already
+  per bank.
+* R2, write entries. The entry gate becomes ``corr_valid & corr_ready &
+  (write_pointer == e)``, which is ``take`` for that entry. The entry still
+  loads at the edge that takes a write, and no longer on idle cycles, whose
+  data nobody reads. The entry registers hold data only and have no reset.
+  Cost: ``corr_valid`` (470 ps input budget) now reaches a gate's enable,
+  a new port path whose setup at SS step 2 reads.
+* R3, sequencer. The issue state moves from the strobe to the last beat:
+  ``state``, ``mask``, ``pattern``, ``mask_full``, ``active_list``,
+  ``inactive_list``, the tone, step and position counters, ``open_rows``,
+  ``tone_slot``, ``tone_place``, ``live_pipe``, ``tag_pipe`` and the lane
+  selects. ``state`` returns to idle at the last issue while ``open_rows``
+  and the pipes still move, so ``state`` is not the enable. The gate is
+  enabled by the registered ``strobe``, ``busy`` and ``core_reset``, which
+  covers every cycle on which one of them moves. ``busy`` itself, the
+  command checks, the event flags and the core reset sequence stay on the
+  ungated clock. The registered strobe is a superset of the accept
+  decision, so the deep compare of the command checks does not feed the
+  gate. The saving is at most the issue state's share on the cycles with
+  ``busy`` low, which step 2's duty run measures before the change is made.
+* R4, skid data and address registers. The packer's ``skid_data``,
+  ``skid_last`` and ``skid_final`` load only when a beat arrives during a
+  stall, and each macro's ``addr_q`` only on a hit, so their mux-hold loops
+  go and gates take their place. ``skid_valid``, which ``output_free``
+  clears, and the output registers ``out_data_q`` stay on the ungated clock,
+  because the latter's clock arrival sets the ``out_*`` budgets (PR8). The
+  skid gate is enabled by registered state (``out_valid_q & ~skid_valid``
+  with the beat's arrival), so ``out_ready`` reaches no gate. These
+  registers have no reset.
+* R5, clock tree. The gated groups need fewer leaves, and the tree is built
+  again with leaves filled to the slew limit and buffers no larger than the
+  slew needs. The macro gates take the buffers' places on the trunk, so R1
+  does not shorten it. No saving is claimed until a layout measures one.
+  Risk: skew at the port registers and hold buffers. Check: the clock
+  report at SS, TT and FF and the views' port timing below.
+
+Spent slack keeps a floor of +10 ps of setup at SS in ``func``, against
++35.6 ps on 1.3 (r22). The SDC's uncertainties, derates and budgets and the
+flow's 6 ps hold margin are not spent.
+
+Proposed target
+~~~~~~~~~~~~~~~
+
+We propose a goal of ``power_mw`` at most 57.0 mW on the workload for the
+2.0 configuration, 20.2% below 1.3's 71.4 mW (r22). It is set from the 2.0
+baseline, not from 1.3: R1 on the baseline's 71.96 mW gives about
+56.0 mW, which leaves 1.0 mW to the goal for the gates' own power, hold
+buffers at the macro pins and the error of the estimate, and R2 to R4 add
+about 0.3 mW to that. If step 2's layout draws more than about 1 mW over the
+baseline elsewhere, R1 alone no longer reaches the goal. The goal is a late change of the 2.0
+configuration, not of the locked limits (PR9).
+
+Considered and dropped:
+
+* Threshold swaps for leakage. The standard cells leak 0.02 mW at TT.
+* Fewer hold buffers as a power measure. The 622 hold buffers draw 0.1 mW.
+  Chain links within a leaf stay the open item of 1.0, for cells alone.
+* Operand hold at the lanes' multipliers and the crossbar's selects. The
+  lane and crossbar gates already hold the operand registers when a lane or
+  slot is idle, and the workload keeps them open on 81% to 83% of the
+  cycles, so no measured cause remains.
+* Gating the ring node (0.02 mW on ``ring_clk``) and the output registers
+  (port timing).
+* A separate macro clock tree. It cost hold buffers in 1.0.
+
+New enables and their mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list is fixed here (PR1). A mutant that only opens an enable changes no
+output, so no run of the locked bench can kill it, and the sign-off's proof
+is expected to replace it as power-only. One that the proof leaves undecided
+is listed with its reason and proved by our own mutant proofs where it can
+be.
+
+=====  ===============================  ================================  ====================================
+gate   enable                           reset or clear in the enable      mutants it could leave
+=====  ===============================  ================================  ====================================
+M0-M7  ``g_macro[m].ce_q``              none needed, ``ce_q`` is 0 in     open: power-only. Shut: the macro
+                                        and after a core reset            loses reads and writes, killed
+W0-W1  ``corr_valid & corr_ready &      none, data registers              open: overwrites a queued or held
+       (write_pointer == e)``                                             entry while the pointer is on the
+                                                                          other one, killed by the
+                                                                          back-pressure runs or listed.
+                                                                          ``corr_valid`` dropped: 1.3's
+                                                                          enable, power-only
+S      registered ``strobe`` |          ``core_reset``                    open: power-only. ``busy`` or the
+       ``busy`` | ``core_reset``                                          reset term dropped: stale or lost
+                                                                          issue state, expected killed by the
+                                                                          core_reset and random runs
+K      beat arriving in a stall, from   none, data registers              open: a stall of two cycles or more
+       registered state                                                   overwrites the skid with the next
+                                                                          beat, killed by back-pressure runs
+A0-A7  ``write_hit | read_hit``         none, address registers           open: power-only, since the macro
+                                                                          ignores its address with ``ce`` low
+=====  ===============================  ================================  ====================================
+
+Each new enable includes the reset or clear of its registers (PR2). The
+reset synchronizers, the core reset sequence, the synchronizer stages of
+the crossings, the core's configuration copy, the bank control registers
+(``ce_q``, ``we_q``, ``read_q``), ``corr_ready``, ``busy``, ``skid_valid``,
+the sequencer's command checks and event flags and the output registers
+stay ungated. In ``shift`` every gate's test enable opens it, as in 1.3.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The lead of 1.0 was derived against the mean of the launching registers
+with a BUFx12f beside each macro. Step 2 derives it again for each macro
+against its earliest launching register (PR4), with the gate's own delay
+counted. The macro asks 50 ps of hold at every input. At FF the earliest
+launching register (``ce_q``, ``we_q`` and ``addr_q`` on the ungated clock,
+``wd_q`` behind its write gate) gives about 40 ps of clock to output, and
+the check adds the 8 ps uncertainty, the 6 ps margin and the 5% derate on
+the unshared branches, about 8 ps at the baseline's 144 to 156 ps of clock
+arrival at the macros at FF (r24), so the macro's clock must come at least
+about 32 ps before the earliest launching register's. Step 2 changes
+``macro_clock_lead`` from a lead against the mean to one against the
+earliest register in its copy of the repair stage, and the tap search counts
+the gate's delay at FF, derated, in the branch. On the baseline the worst
+hold slack at each macro's inputs is 35.9 to 45.6 ps at FF (r24, the worst
+at ``addr_in`` of ``g_macro[2]``), which is what is left over the 50 ps
+requirement with today's buffer. The run record of step 2 gives each
+macro's input hold at FF before and after.
+
+Spares in step 2
+~~~~~~~~~~~~~~~~
+
+The control spares on the ungated ``clk`` keep their leaves, which step 2
+names in its run record (PR6). On the baseline they are the flip-flops of
+islands 1, 4, 5 (the pair), 6 and 8 in the west strip, 15 to 20 near the
+sequencer and 9, 22, 23, 24, 31 and 42 along the south edge. The 1.2 points of
+islands 15 to 20 lie at x = 74 to 89 um, while the 2.0 placement puts most
+of the issue state at x = 140 to 160 um and the rest at 80 to 100 um. With
+R3, step 2 chooses the clocks of the islands at each part of the issue state
+from the 2.0 placement again, one flip-flop behind the new gate and one on
+the ungated ``clk``, and the spare check gains an item that each gated spare
+lies within 12 um of a register of its own gate.
+
+Proof of step 2
+~~~~~~~~~~~~~~~
+
+The macro gates and the new enables make registers and pins differ from the
+baseline by design, so a register-matched proof cannot show that only the
+power changed (PR7). Step 2 proves the recovered RTL equal to the baseline
+RTL at the outputs over time: eqcheck where it decides the gated registers
+(it proves clock gates as enables), else a miter of the two with one
+behavioural model of the macro in each, bounded and by induction, as the
+mutant proofs are. Expected to differ, and listed against the proof's
+undecided points: the eight macros' clock pins, the write entry registers
+(which the baseline loads on idle cycles), ``tag_pipe`` (which the baseline
+shifts on every cycle), and ``open_rows`` and ``live_pipe``, which stay equal
+only under invariants of the sequencer that a register-by-register proof
+does not know. ``addr_q`` and the skid registers load on the same cycles as
+before and are expected equal.
+
+Port timing
+~~~~~~~~~~~
+
+A rebuilt tree moves the clock arrival at the port registers on which the
+budgets rest (PR8). Step 2 compares its views with 1.3's for each interface
+(``inv_*``, ``corr_*``, ``cmd_*``, ``out_*``, ``ring_*``): the clock arrival
+at the port registers, mean and spread, at SS and FF, from the clock report,
+and the views' arcs. R2 adds ``corr_valid`` to a gate's enable, which the
+``corr_*`` comparison covers. Where the arrival moves, the integration notes
+say what the top must time again. The baseline's figures are in r24.
