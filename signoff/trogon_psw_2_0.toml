@@ -75,3 +75,11 @@ max = 23580
 figure = "bench_rebuild_cycles"
 min = 4244
 max = 4328
+
+# POWER OF RELEASE 2.0
+# The recovery's goal on the workload at TT: 57.0 mW, 20.2% below the 71.4 mW of 1.3 (run r22). [power] stays
+# at its default.
+
+[[goal]]
+figure = "power_mw"
+max = 57.0
