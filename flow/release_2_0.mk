@@ -66,10 +66,10 @@ $(eval $(call r20_stage,$(R20_RESULTS),$(addprefix $(R20_RESULTS)/4_gpl.,odb def
   $(R20_RESULTS)/4_2_scan.odb $(R20_LATE),4_gpl))
 $(eval $(call r20_stage,$(R20_RESULTS),$(addprefix $(R20_RESULTS)/5_place.,odb def v),flow/place.tcl,\
   $(R20_RESULTS)/4_gpl.odb $(R20_LATE),5_place))
-$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_1_cts.odb,flow/cts.tcl,$(R20_RESULTS)/5_place.odb flow/lane_columns.tcl,6_1_cts))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_1_cts.odb,flow/cts_2_0.tcl,$(R20_RESULTS)/5_place.odb flow/lane_columns.tcl,6_1_cts))
 $(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_2_scan.odb,flow/scan_reorder.tcl,\
   $(R20_RESULTS)/6_1_cts.odb flow/lane_columns.tcl,6_2_scan))
-$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_3_repair.odb,flow/cts_repair.tcl,$(R20_RESULTS)/6_2_scan.odb $(R20_REPORTED),6_3_repair))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_3_repair.odb,flow/cts_repair_2_0.tcl,$(R20_RESULTS)/6_2_scan.odb $(R20_REPORTED),6_3_repair))
 $(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_4_grt.odb,flow/global_route.tcl,$(R20_RESULTS)/6_3_repair.odb $(R20_REPORTED),6_4_grt))
 $(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_5_route.odb,flow/detail_route.tcl,$(R20_RESULTS)/6_4_grt.odb $(R20_REPORTED),6_5_route))
 $(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_6_eco.odb,flow/eco.tcl,$(R20_RESULTS)/6_5_route.odb $(R20_REPORTED),6_6_eco))

@@ -132,8 +132,20 @@ generate
       end
     end
 
+    // The macro's clock runs only on the edges at which it samples ce_q high. The gate's latch takes ce_q
+    // while clk is low, so the edge after ce_q rises reaches the macro, and the edges with ce_q low, on
+    // which the macro does nothing, do not. In shift the test enable opens it.
+    wire macro_clock;
+
+    psw_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (ce_q),
+      .scan_en     (scan_en),
+      .gated_clock (macro_clock)
+    );
+
     psw_sram_256x64 u_sram (
-      .clk  (clk),
+      .clk  (macro_clock),
       .ce   (ce_q),
       .we   (we_q),
       .addr (addr_q),
