@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/build_guard.mk
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts route eco final gds ci-flow check-floorplan check-floorplan-fails equivalence

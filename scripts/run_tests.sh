@@ -28,6 +28,10 @@ step() {
     record "$name" $?
 }
 
+# BUILD FOLDER GUARD
+# A second make of the layout or sign-off rules must be refused while one holds the build folder.
+step build-guard-fails make build-guard-fails
+
 # MODEL AND CASES
 step model python3 model/test_model.py
 # The model's self-test must catch a wrong rounder.
