@@ -112,3 +112,4 @@ include eco/revision.mk
 include flow/release_2_0.mk
 include tests/release_2_0.mk
 include tests/power.mk
+include tests/port_timing.mk
