@@ -15,11 +15,10 @@ estimate_parasitics -placement
 
 # MACRO CLOCK GATES
 # In 2.0 each macro's clock pin is driven by a clock gate of its own from the RTL (g_macro[m].u_clock_gate),
-# enabled by the macro's registered chip enable. The gate takes the place of the buffer of the 1.0 flow: it is
-# sized to drive the pin as that buffer did, its clock pin comes off the clock while the tree is built, so that
-# the gate is no sink of the tree and the builder makes no separate tree below it, and it goes back onto a leaf
-# of the register tree afterwards, placed beside the macro's clock pin and fixed there.
-set clock_macro_gate ICGx8DC_ASAP7_75t_L
+# enabled by the macro's registered chip enable and sized before placement (flow/spare_place.tcl). The gate
+# takes the place of the buffer of the 1.0 flow. Its clock pin comes off the clock while the tree is built, so
+# that the gate is no sink of the tree and the builder makes no separate tree below it, and it goes back onto a
+# leaf of the register tree afterwards, placed beside the macro's clock pin and fixed there.
 
 proc net_driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -44,7 +43,6 @@ foreach inst [$block getInsts] {
     if {[llength [$port_net getBTerms]] != 1} {
       error "[$gate getName]/CLK is not on a clock port's net"
     }
-    $gate swapMaster [[ord::get_db] findMaster $clock_macro_gate]
     lappend macro_clock_pins [list $iterm [[lindex [$port_net getBTerms] 0] getName] $gate]
     $gate_clock disconnect
   }

@@ -239,4 +239,28 @@ foreach island [lsort -integer [dict keys $spares]] {
 close $stream
 puts "spares: $total cells placed and fixed in [dict size $spares] islands, $kept under dont_touch, $revision REVISION cells under dont_touch"
 
+# MACRO CLOCK GATES
+# Each macro's clock gate drives the macro's 25 fF clock pin, as the 1.0 flow's BUFx12f did. It takes that
+# drive before the first placement: left at the RTL's ICGx1, the pin's slow edge stretched every read path,
+# and timing-driven placement and repair spread and upsized the design around it.
+set clock_macro_gate ICGx8DC_ASAP7_75t_L
+set sized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate NULL
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]/clk is not driven by a clock gate"
+  }
+  $gate swapMaster [[ord::get_db] findMaster $clock_macro_gate]
+  incr sized
+}
+puts "macro clock gates: $sized sized to $clock_macro_gate"
+
 write_db $results/3_pdn.odb
