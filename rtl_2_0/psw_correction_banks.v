@@ -53,9 +53,11 @@ generate
     reg  [63:0] write_data;
     wire        entry_clock;
 
+    // The entry loads only at the edge that takes a write into it. Its registers hold data alone, so the
+    // idle cycles that the ready term let through loaded words that nothing read.
     psw_clock_gate u_gate (
       .clk         (clk),
-      .enable      (corr_ready & (write_pointer == e)),
+      .enable      (take & (write_pointer == e)),
       .scan_en     (scan_en),
       .gated_clock (entry_clock)
     );
