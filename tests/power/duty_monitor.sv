@@ -5,7 +5,8 @@ module power_duty_monitor;
 localparam int MACROS = 8;
 localparam int LANES = 5;
 localparam int GATES = LANES + 1 + 8 + 2 + 2 + 8 + 3;
-localparam int SIGNALS = MACROS + GATES;
+localparam int PROPOSED = 2 + 1 + 2 + MACROS;
+localparam int SIGNALS = MACROS + GATES + PROPOSED;
 localparam int NAME_WIDTH = 46;
 
 wire clk = trogon_psw_tb.dut.clk;
@@ -90,9 +91,43 @@ for (genvar p = 0; p < 3; p++) begin : g_place
   initial names[PLACE_GATE + p] = $sformatf("u_packer/g_place[%0d].u_gate/u_icg", p);
 end
 
+// ENABLES OF STEP 2
+// The enables that the recovery's later gates would take, counted before they are made: a write entry's take,
+// the sequencer's issue state (registered strobe, busy or core reset), the packer's skid load (the stall
+// itself, and the registered superset that a gate would take) and each macro's address load. They gate nothing yet, so they have no gated edges.
+localparam int TAKE_ENABLE = MACROS + GATES;
+localparam int ISSUE_ENABLE = TAKE_ENABLE + 2;
+localparam int SKID_ENABLE = ISSUE_ENABLE + 1;
+localparam int ADDRESS_ENABLE = SKID_ENABLE + 2;
+
+for (genvar e = 0; e < 2; e++) begin : g_take
+  assign level[TAKE_ENABLE + e] = trogon_psw_tb.dut.u_banks.take & (trogon_psw_tb.dut.u_banks.write_pointer == e);
+  assign gated[TAKE_ENABLE + e] = 1'b0;
+  initial names[TAKE_ENABLE + e] = $sformatf("u_banks/g_entry[%0d] take", e);
+end
+
+assign level[ISSUE_ENABLE] = trogon_psw_tb.dut.u_sequencer.strobe | trogon_psw_tb.dut.u_sequencer.busy
+  | trogon_psw_tb.dut.core_reset;
+assign gated[ISSUE_ENABLE] = 1'b0;
+initial names[ISSUE_ENABLE] = "u_sequencer issue state";
+
+assign level[SKID_ENABLE] = trogon_psw_tb.dut.u_packer.beat_move & ~trogon_psw_tb.dut.u_packer.output_free;
+assign gated[SKID_ENABLE] = 1'b0;
+initial names[SKID_ENABLE] = "u_packer skid load in a stall";
+assign level[SKID_ENABLE + 1] = trogon_psw_tb.dut.u_packer.beat_move & trogon_psw_tb.dut.u_packer.out_valid_q;
+assign gated[SKID_ENABLE + 1] = 1'b0;
+initial names[SKID_ENABLE + 1] = "u_packer skid gate, registered";
+
+for (genvar m = 0; m < MACROS; m++) begin : g_address
+  assign level[ADDRESS_ENABLE + m] = trogon_psw_tb.dut.u_banks.g_macro[m].write_hit
+    | trogon_psw_tb.dut.u_banks.g_macro[m].read_hit;
+  assign gated[ADDRESS_ENABLE + m] = 1'b0;
+  initial names[ADDRESS_ENABLE + m] = $sformatf("u_banks/g_macro[%0d] address load", m);
+end
+
 initial begin
   for (int index = MACROS; index < SIGNALS; index++) begin
-    kinds[index] = "clock gate";
+    kinds[index] = index < TAKE_ENABLE ? "clock gate" : "proposed";
   end
   for (int index = 0; index < SIGNALS; index++) begin
     high[index] = 0;
@@ -152,13 +187,13 @@ final begin
       padded($sformatf("%0d", high[index]), 11, 1), padded($sformatf("%0d", cycles), 8, 1),
       padded($sformatf("%.4f", cycles ? real'(high[index]) / real'(cycles) : 0.0), 7, 1),
       padded($sformatf("%0d", unknown[index]), 7, 1),
-      padded(index < MACROS ? "" : $sformatf("%0d", edges[index]), 11, 1));
+      padded(index < MACROS || index >= TAKE_ENABLE ? "" : $sformatf("%0d", edges[index]), 11, 1));
   end
   $display("%s", line);
   $display("");
 
   // The gated clock must pulse exactly at the cycles counted high, which also proves the sampling edge.
-  for (int index = MACROS; index < SIGNALS; index++) begin
+  for (int index = MACROS; index < TAKE_ENABLE; index++) begin
     if (edges[index] < high[index] || edges[index] > high[index] + unknown[index]) begin
       $display("FAIL power duty: %s pulsed %0d times in %0d cycles with its enable high", names[index],
         edges[index], high[index]);
