@@ -98,8 +98,14 @@ release-2.0-views: $(R20_RESULTS)/6_final.gds $(R20_RESULTS)/6_final.odb
 	$(R20_FINAL_MAKE) spare-list $(R20_SPARES) SPARE_LIST=$(R20_RESULTS)/views/$(DESIGN)_spares.txt
 	$(R20_FINAL_MAKE) views VIEW_NOTES_OPTIONS="--spares $(DESIGN)_spares.txt"
 
+# Every gated spare flip-flop must lie within the lane reach (12 um) of a register of its own gate. The spoiled
+# copies are judged even where the layout fails the check, so that each item is still seen to fail.
 release-2.0-spares: $(R20_RESULTS)/6_final.odb
-	$(R20_FINAL_MAKE) spare-check spare-check-fails spare-check-pair-fails $(R20_SPARES)
+	status=0; \
+	$(R20_FINAL_MAKE) spare-check $(R20_SPARES) SPARE_GATE_REACH=12 || status=1; \
+	$(R20_FINAL_MAKE) spare-check-fails spare-check-pair-fails spare-check-gate-fails $(R20_SPARES) \
+	  SPARE_GATE_REACH=12 || status=1; \
+	exit $$status
 
 release-2.0-own: $(R20_RESULTS)/6_final.def
 	status=0; \

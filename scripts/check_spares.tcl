@@ -686,6 +686,82 @@ verdict clocks $faults [format "%s, %d south-band islands (y < %.3f um) on\
   [join [lmap {clock found} $pair_islands { format "%s pairs in islands {%s}" $clock $found }] ", "] $south_islands \
   $south_top [llength $far_islands] $lane_reach $far_islands]
 
+# GATE REACH
+# A spare flip-flop behind a clock gate serves a metal fix only where registers of that same gate lie near it.
+# The item runs where SPARE_GATE_REACH gives the distance in um, measured from centre to centre as the lane
+# reach is. Used spare registers count as registers of the design, and retired ones do not.
+set gate_reach [expr {[info exists env(SPARE_GATE_REACH)] ? [string trim $env(SPARE_GATE_REACH)] : ""}]
+if {$gate_reach ne ""} {
+  set faults {}
+  set judged 0
+  set gate_worst_text ""
+  if {![string is double -strict $gate_reach] || $gate_reach <= 0} {
+    lappend faults "SPARE_GATE_REACH '$gate_reach' is no distance in um"
+  } else {
+    set net_sources {}
+    set gate_registers {}             ;# gate: {instance x y} of each register behind it
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]
+          || ([dict exists $flops $inst] && [used $inst] eq "") || [string match spare_retired_* [plain [$inst getName]]]} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      if {![dict exists $net_sources $net]} {
+        dict set net_sources $net [clock_source $net]
+      }
+      set gate [lindex [dict get $net_sources $net] 1]
+      if {$gate ne "ungated"} {
+        dict lappend gate_registers $gate [list $inst {*}[centre $inst]]
+      }
+    }
+
+    set gate_worst -1
+    set gated {}
+    dict for {inst entry} $flops {
+      lassign $entry island cell source
+      if {[lindex $source 1] ne "ungated" && [used $inst] eq ""} {
+        lappend gated [list $island $cell $inst [lindex $source 1]]
+      }
+    }
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $gated]] {
+      lassign $entry island cell inst gate
+      incr judged
+      if {![dict exists $gate_registers $gate]} {
+        lappend faults "[label $island $cell] behind $gate: the gate clocks no register of the design"
+        continue
+      }
+      lassign [centre $inst] x y
+      set nearest Inf
+      foreach item [dict get $gate_registers $gate] {
+        lassign $item register px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set nearest_register $register
+        }
+      }
+      set text [format "%s behind %s lies %.2f um from %s, the nearest register of that gate" [label $island $cell] \
+        $gate [um $nearest] [plain [$nearest_register getName]]]
+      if {[um $nearest] > $gate_worst} {
+        set gate_worst [um $nearest]
+        set gate_worst_text $text
+      }
+      if {[um $nearest] > $gate_reach} {
+        lappend faults $text
+      }
+    }
+    if {!$judged} {
+      lappend faults "no unused spare flip-flop behind a clock gate to judge"
+    }
+  }
+  verdict "gate reach" $faults "$judged unused spare flip-flops behind clock gates, each within $gate_reach um of a\
+    register of its own gate, worst: $gate_worst_text"
+}
+
 # TIE NETS
 # The tie-low net of an island feeds every input of its logic spares and the data of its flip-flops, and
 # nothing outside the island. The inputs of a used spare may leave it, and are judged below under their use. A

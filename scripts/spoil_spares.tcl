@@ -301,6 +301,103 @@ switch $env(SPOIL) {
       error "no island with two flip-flops on the ungated clk"
     }
   }
+  gate {
+    # FLIP-FLOP BEHIND A FAR GATE
+    # The first spare flip-flop behind a gate other than a lane's, within the reach of a register of its gate,
+    # has its clock pin moved onto a leaf of the gate whose registers lie farthest from it. Lane flip-flops are
+    # left alone, so that the clocks item stays as it was.
+    set limit [expr {[info exists env(SPARE_GATE_REACH)] && $env(SPARE_GATE_REACH) ne "" ? $env(SPARE_GATE_REACH) : 12.0}]
+    set gate_of {}
+    proc first_gate {net} {
+      for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+          return [plain [$driver getName]]
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          return ""
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      return ""
+    }
+    proc nearest {items x y} {
+      set best [list Inf ""]
+      foreach item $items {
+        lassign $item inst px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < [lindex $best 0]} {
+          set best [list $distance $inst]
+        }
+      }
+      return $best
+    }
+
+    set registers {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_* [plain [$inst getName]]]} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      if {![dict exists $gate_of $net]} {
+        dict set gate_of $net [first_gate $net]
+      }
+      if {[set gate [dict get $gate_of $net]] ne ""} {
+        dict lappend registers $gate [list $inst {*}[centre $inst]]
+      }
+    }
+
+    set moved ""
+    foreach island [lsort -integer [dict keys $islands]] {
+      foreach cell {dff_0 dff_1} {
+        if {$moved ne "" || ![dict exists $islands $island $cell]} {
+          continue
+        }
+        set flop [dict get $islands $island $cell]
+        set gate [first_gate [[$flop findITerm CLK] getNet]]
+        if {$gate eq "" || [string match g_lane* $gate] || ![dict exists $registers $gate]} {
+          continue
+        }
+        lassign [centre $flop] x y
+        if {[lindex [nearest [dict get $registers $gate] $x $y] 0] <= $limit * $dbu} {
+          set moved $flop
+          set own $gate
+        }
+      }
+    }
+    if {$moved eq ""} {
+      error "no spare flip-flop behind a gate other than a lane's lies within $limit um of a register of its gate"
+    }
+
+    lassign [centre $moved] x y
+    set far [list -1 "" ""]
+    dict for {gate items} $registers {
+      lassign [nearest $items $x $y] distance register
+      if {$gate ne $own && $distance > [lindex $far 0]} {
+        set far [list $distance $register $gate]
+      }
+    }
+    lassign $far distance register gate
+    set clock [$moved findITerm CLK]
+    set leaf [[$register findITerm CLK] getNet]
+    puts [format "moving %s/CLK from %s onto %s, a leaf of %s, whose nearest register %s lies %.2f um away" \
+      [plain [$moved getName]] [plain [[$clock getNet] getName]] [plain [$leaf getName]] $gate \
+      [plain [$register getName]] [expr {$distance / $dbu}]]
+    move_pin $clock $leaf
+  }
   controlling {
     # UNUSED INPUT ON ITS CONTROLLING TIE
     # The first used gate of the list with an unused input beside a used one has that input moved onto the tie
@@ -364,7 +461,7 @@ switch $env(SPOIL) {
     move_pin $iterm [$output getNet]
   }
   default {
-    error "SPOIL must be island, load, clock, chain, pair or controlling, not $env(SPOIL)"
+    error "SPOIL must be island, load, clock, chain, pair, gate or controlling, not $env(SPOIL)"
   }
 }
 

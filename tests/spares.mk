@@ -8,24 +8,29 @@ SPARE_LIST ?= $(SPARE_RESULTS)/views/$(DESIGN)_spares.txt
 # A metal-only fix writes the list of spares it used, which the check and the list then read. Left empty, every
 # spare is judged as the 1.2 ECO placed it.
 SPARE_USED ?=
+# SPARE_GATE_REACH, in um, has the check judge every gated spare flip-flop by the distance to the nearest register
+# of its gate. Left empty, the item does not run.
+SPARE_GATE_REACH ?=
 # A database is only read and measured, so four threads are ample beside the flow's own runs.
-spare-check spare-check-fails spare-check-used-fails spare-check-pair-fails spare-list: FLOW_THREADS = 4
+spare-check spare-check-fails spare-check-used-fails spare-check-pair-fails spare-check-gate-fails spare-list: \
+  FLOW_THREADS = 4
 
-.PHONY: spare-check spare-check-fails spare-check-used-fails spare-check-pair-fails spare-list
+.PHONY: spare-check spare-check-fails spare-check-used-fails spare-check-pair-fails spare-check-gate-fails spare-list
 
 spare-check:
 	@mkdir -p $(SPARE_WORK)
-	SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) $(call run_layout,scripts/check_spares.tcl) 2>&1 \
+	SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) SPARE_GATE_REACH=$(SPARE_GATE_REACH) \
+	  $(call run_layout,scripts/check_spares.tcl) 2>&1 \
 	  | tee $(SPARE_WORK)/check_spares.log
 
 # $(1) kind of spoil, $(2) name of the spoiled copy, $(3) expected FAIL line
 define spare_check_fails
-	SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) SPOIL=$(1) SPOIL_DB=$(SPARE_WORK)/$(2).odb \
-	  $(call run_layout,scripts/spoil_spares.tcl) > $(SPARE_WORK)/spoil_$(2).log 2>&1 \
+	SPARE_DB=$(SPARE_DB) SPARE_USED=$(SPARE_USED) SPARE_GATE_REACH=$(SPARE_GATE_REACH) SPOIL=$(1) \
+	  SPOIL_DB=$(SPARE_WORK)/$(2).odb $(call run_layout,scripts/spoil_spares.tcl) > $(SPARE_WORK)/spoil_$(2).log 2>&1 \
 	  || { tail -5 $(SPARE_WORK)/spoil_$(2).log; exit 1; }
 	grep -E '^(removing|loading|moving|unstitching) ' $(SPARE_WORK)/spoil_$(2).log
-	if SPARE_DB=$(SPARE_WORK)/$(2).odb SPARE_USED=$(SPARE_USED) $(call run_layout,scripts/check_spares.tcl) \
-	    > $(SPARE_WORK)/check_$(2).log 2>&1; then \
+	if SPARE_DB=$(SPARE_WORK)/$(2).odb SPARE_USED=$(SPARE_USED) SPARE_GATE_REACH=$(SPARE_GATE_REACH) \
+	    $(call run_layout,scripts/check_spares.tcl) > $(SPARE_WORK)/check_$(2).log 2>&1; then \
 	  grep -E '^(PASS|FAIL) ' $(SPARE_WORK)/check_$(2).log; echo "spare check passed on $(2).odb"; exit 1; \
 	fi
 	grep -E '^FAIL $(3)' $(SPARE_WORK)/check_$(2).log
@@ -61,3 +66,14 @@ spare-list:
 spare-check-pair-fails:
 	@mkdir -p $(SPARE_WORK)
 	$(call spare_check_fails,pair,clk_pair_split,clocks: no island has two clk flip-flops side by side)
+
+# With the gate reach on, the check must fail on a copy in which a spare flip-flop behind a gate other than a
+# lane's has its clock pin on a leaf of the gate whose registers lie farthest from it, and name that flip-flop
+# with its new gate. The layout may fail the item already, so the line of the moved flip-flop is looked for.
+spare-check-gate-fails:
+	@test -n "$(SPARE_GATE_REACH)" || { echo "FAIL spare-check-gate-fails: no gate reach (SPARE_GATE_REACH)"; exit 1; }
+	@mkdir -p $(SPARE_WORK)
+	$(call spare_check_fails,gate,far_gate,gate reach: )
+	expected=$$(sed -n 's/^moving \([^/]*\)\/CLK from .*, a leaf of \([^,]*\), whose .*/\1 behind \2 lies /p' \
+	  $(SPARE_WORK)/spoil_far_gate.log); \
+	  test -n "$$expected" && grep -E '^(FAIL gate reach: |  )' $(SPARE_WORK)/check_far_gate.log | grep -F "$$expected"
