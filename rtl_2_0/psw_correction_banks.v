@@ -126,12 +126,18 @@ generate
       end
     end
 
-    always @(posedge clk) begin
-      if (write_hit) begin
-        addr_q <= head_addr[9:2];
-      end else if (read_hit) begin
-        addr_q <= read_word[8*(m % 4) +: 8];
-      end
+    // The address loads only with a hit, so it sits behind a gate of its own.
+    wire address_clock;
+
+    psw_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (write_hit | read_hit),
+      .scan_en     (scan_en),
+      .gated_clock (address_clock)
+    );
+
+    always @(posedge address_clock) begin
+      addr_q <= write_hit ? head_addr[9:2] : read_word[8*(m % 4) +: 8];
     end
 
     // The macro's clock runs only on the edges at which it samples ce_q high. The gate's latch takes ce_q

@@ -212,12 +212,21 @@ always @(posedge clk) begin
   end
 end
 
-always @(posedge clk) begin
-  if (beat_move && !output_free) begin
-    skid_data <= beat_data;
-    skid_last <= beat_last;
-    skid_final <= beat_final;
-  end
+// The skid loads whenever a beat moves while the output holds one, a superset of the stall that fills it, so
+// out_ready reaches no clock gate. A load that the output register takes at once leaves skid_valid low.
+wire skid_clock;
+
+psw_clock_gate u_skid_gate (
+  .clk         (clk),
+  .enable      (beat_move & out_valid_q),
+  .scan_en     (scan_en),
+  .gated_clock (skid_clock)
+);
+
+always @(posedge skid_clock) begin
+  skid_data <= beat_data;
+  skid_last <= beat_last;
+  skid_final <= beat_final;
 end
 
 assign rebuild_end = out_valid_q & out_ready & out_final_q;
