@@ -113,3 +113,4 @@ include flow/release_2_0.mk
 include tests/release_2_0.mk
 include tests/power.mk
 include tests/port_timing.mk
+include tests/release_2_0_proof.mk

@@ -62,15 +62,18 @@ release-2.0-bench-fails-1.3: $(REVISION_SOURCE)/design_1_3.json $(ECO_SOURCE)/de
 	! grep '  ERROR  ' $(R20_BENCH_WORK)/rtl_1_3.log | grep -v '$(R20_REVISION_ERROR)'
 
 # 2.0 RTL EQUIVALENCE
-# With REVISION set to 0x0103 the 2.0 RTL must be equal to the 1.3 RTL, and with its default of 0x0200 it
-# must differ. The checker takes no RTL as its candidate, so the 2.0 RTL is synthesized with each value in a
-# folder of its own and compared with a reference of the 1.3 RTL, the stages of that synthesis serving as
-# hints. An undecided run fails both targets.
+# With REVISION set to 0x0103 the 2.0 baseline RTL must be equal to the 1.3 RTL, and with its default of 0x0200
+# it must differ. The recovery's RTL is proved equal to the baseline's at the outputs over time by
+# make release-2.0-step2-proof, since its gated registers differ from 1.3's by design. The checker takes no RTL
+# as its candidate, so the baseline RTL is synthesized with each value in a folder of its own and compared with
+# a reference of the 1.3 RTL, the stages of that synthesis serving as hints. An undecided run fails both
+# targets.
 R20_EQUIV_WORK := $(R20_TESTS)/rtl_equivalence
 R20_SYNTH_THREADS := 4
 # The refutation takes about two minutes alone. The budget bounds a CI run that would else wait half an hour.
 R20_EQUIV_WALL_S ?= 600
-R20_SYNTH_INPUTS = $(call stamp,$(R20_RTL_FILES) tools/synth_parameter.tcl tools/synth.tcl tools/tools.mk \
+R20_BASELINE_RTL_FILES = $(patsubst rtl_2_0/%,tests/release_2_0_proof/baseline/%,$(R20_RTL_FILES))
+R20_SYNTH_INPUTS = $(call stamp,$(R20_BASELINE_RTL_FILES) tools/synth_parameter.tcl tools/synth.tcl tools/tools.mk \
   flow/flow.mk $(FUNC_SDC))
 
 # $(1) folder, $(2) parameters of the top
@@ -78,7 +81,7 @@ define r20_synthesis
 	@test -n "$(R20_RTL_FILES)" || { echo "no RTL files: $(R20_DESIGN) is missing or lists none"; exit 1; }
 	@mkdir -p $(1)/logs
 	SYNTH_PARAMETERS="$(2)" FLOW_THREADS=$(R20_SYNTH_THREADS) $(SYNTH_EXE) tools/synth_parameter.tcl $(1) \
-	  $(R20_RTL_FILES) 2>&1 | tee $(1)/logs/1_synth.log
+	  $(R20_BASELINE_RTL_FILES) 2>&1 | tee $(1)/logs/1_synth.log
 endef
 
 # The flow's own rule for 1_synth.v takes over in the makes that run the equivalence on these folders.
@@ -109,22 +112,23 @@ endef
 release-2.0-rtl-equivalence: $(R20_EQUIV_WORK)/revision_0103/1_synth.v $(REVISION_SOURCE)/design_1_3.json
 	$(call r20_equivalence,revision_0103); \
 	if [ $$status -eq 0 ] && $(call equivalence_proved,$(R20_EQUIV_WORK)/revision_0103/equivalence.log); then \
-	  echo "PASS 2.0 RTL with REVISION 0x0103 equal to the 1.3 RTL"; \
+	  echo "PASS 2.0 baseline RTL with REVISION 0x0103 equal to the 1.3 RTL"; \
 	else \
-	  echo "FAIL 2.0 RTL with REVISION 0x0103 not proved equal to the 1.3 RTL"; exit 1; \
+	  echo "FAIL 2.0 baseline RTL with REVISION 0x0103 not proved equal to the 1.3 RTL"; exit 1; \
 	fi
 
 release-2.0-rtl-equivalence-fails: $(R20_EQUIV_WORK)/revision_default/1_synth.v $(REVISION_SOURCE)/design_1_3.json
 	$(call r20_equivalence,revision_default); \
 	if [ $$status -ne 0 ] && $(call equivalence_refuted,$(R20_EQUIV_WORK)/revision_default/equivalence.log); then \
-	  echo "PASS 2.0 RTL with REVISION 0x0200 differs from the 1.3 RTL"; \
+	  echo "PASS 2.0 baseline RTL with REVISION 0x0200 differs from the 1.3 RTL"; \
 	else \
-	  echo "FAIL 2.0 RTL with REVISION 0x0200 not shown to differ from the 1.3 RTL"; exit 1; \
+	  echo "FAIL 2.0 baseline RTL with REVISION 0x0200 not shown to differ from the 1.3 RTL"; exit 1; \
 	fi
 
 # 2.0 MUTANT PROOFS
-# The 2.0 mutation check leaves 10, 20, 93, 99 and 102. Mutants 20, 99 and 102 are the 1.3 survivors 19, 99
-# and 102, made by the edits of 1.0's 17, 99 and 101, and are proved equal to the 2.0 RTL by the 1.3 miter.
+# The 2.0 mutation check leaves 11, 20, 93, 99 and 102 (10 in place of 11 on the baseline, run r24). Mutants 20,
+# 99 and 102 are the 1.3 survivors 19, 99 and 102, made by the edits of 1.0's 17, 99 and 101, and are proved equal
+# to the 2.0 RTL by the 1.3 miter.
 # Mutant 3, the same edit of result_q as in 1.3, must be refuted. Mutant 93 stays unproved.
 R20_PROOF_DIR := build/mut_proofs_2_0
 R20_PROOF_MUTANTS := 20:17 99:99 102:101
@@ -149,8 +153,8 @@ r20_proof_read = yosys -q -l $(2).log -p 'read_slang --top trogon_psw --ignore-t
   $(R20_PROOF_DIR)/m%/induction.json $(R20_PROOF_DIR)/m%/status
 
 release-2.0-mutant-proofs: $(foreach number,$(R20_PROOF_NUMBERS),$(R20_PROOF_DIR)/m$(number)/proved) \
-    $(R20_PROOF_DIR)/revision/m10/proved
-	@echo "2.0 mutant proofs: $(R20_PROOF_NUMBERS) proved equal to the 2.0 RTL, 10 proved equal in the ring node"
+    $(R20_PROOF_DIR)/revision/m11/proved
+	@echo "2.0 mutant proofs: $(R20_PROOF_NUMBERS) proved equal to the 2.0 RTL, 11 proved equal in the ring node"
 
 release-2.0-mutant-proof-fails: $(foreach number,$(R20_PROOF_KILLED_NUMBERS),$(R20_PROOF_DIR)/m$(number)/refuted) \
     $(R20_PROOF_DIR)/revision/high/unproved
@@ -227,7 +231,7 @@ $(R20_PROOF_DIR)/m%/refuted: $(R20_PROOF_DIR)/m%/induction.json tests/mutant_pro
 	fi
 
 # REVISION MUTANT
-# Mutant 10 ties pin A of u_ring_node.u_revision.g_bit[6].u_bit to 0 in place of the tie-low net. It lies inside
+# Mutant 11 ties pin A of u_ring_node.u_revision.g_bit[6].u_bit to 0 in place of the tie-low net. It lies inside
 # the ring node box, so the miter above cannot see it. Instead the ring node with the mutant is proved equal to
 # the 2.0 ring node at every output, its registers matched by name, with the kit's models of the three cells.
 # The same edit with the pin tied to 1 flips bit 6 of REVISION and must be left unproved at that bit.
@@ -254,7 +258,7 @@ $(R20_REVISION_DIR)/cells.v: $(CELL_MODELS)
 	test $$(grep -c '^module' $@) -eq 3
 	test $$(grep -c '^[[:space:]]*buf (' $@) -eq 3
 
-$(R20_REVISION_DIR)/m10/psw_revision.v: rtl_2_0/psw_revision.v
+$(R20_REVISION_DIR)/m11/psw_revision.v: rtl_2_0/psw_revision.v
 	@mkdir -p $(@D)
 	$(call r20_revision_edit,0) $< > $@
 	! cmp -s $< $@
@@ -268,7 +272,7 @@ $(R20_REVISION_DIR)/%/equivalence.log: $(R20_REVISION_DIR)/%/psw_revision.v $(R2
     rtl_2_0/psw_ring_node.v rtl_2_0/psw_synchronizer.v
 	$(call r20_revision_equivalence,$(@D)) && status=0 || status=$$?; echo "yosys exit $$status" >> $@
 
-$(R20_REVISION_DIR)/m10/proved: $(R20_REVISION_DIR)/m10/equivalence.log
+$(R20_REVISION_DIR)/m11/proved: $(R20_REVISION_DIR)/m11/equivalence.log
 	@grep -h "^Found .* \$$equiv cells in equiv\|Of those cells\|yosys exit" $< | tee $@.tmp
 	@if grep -q "yosys exit 0" $< && grep -q "Of those cells [1-9][0-9]* are proven and 0 are unproven" $<; then \
 	  mv $@.tmp $@; echo "2.0 mutant 10: u_ring_node equal to the 2.0 ring node at every output"; \
