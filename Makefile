@@ -64,8 +64,8 @@ include tests/mutant_proofs.mk
 
 # SIGN-OFF
 # The whole sign-off run and the project's own scripts, from the routed layout and its views, with the proofs
-# of the mutation check's survivors, for release 1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1 and the 1.3
-# metal-only fix on 1.2. The rehearsal of 1.2 keeps a target of its own (make signoff-rehearsal).
+# of the mutation check's survivors, for release 1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1, the 1.3
+# metal-only fix on 1.2 and the 2.0 respin. The rehearsal of 1.2 keeps a target of its own (make signoff-rehearsal).
 # SIGNOFF_ARGS passes options to the run, such as --record after a change that moves the recorded figures.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -79,6 +79,7 @@ signoff: gds views release-1.1-views release-1.2-views release-1.3-views
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-1.3 || status=1; \
+	$(MAKE) signoff-2.0 || status=1; \
 	exit $$status
 
 # CLOCK REPORT

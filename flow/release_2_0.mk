@@ -87,8 +87,13 @@ endif
 # RELEASE 2.0 VIEWS, OWN CHECKS AND HAND-OFF
 # The 1.0 rules run on the 2.0 folder with its layout given as old. The spare check guards a side-by-side
 # pair on ring_clk and one on the ungated clk.
+# Every stage file is named old, so that the 1.0 rules that the sub-make holds for this folder never rebuild a
+# stage with the 1.0 scripts.
+R20_STAGE_FILES := 1_synth.v 2_1_floorplan.odb 2_floorplan.odb 2_floorplan.def 3_pdn.odb 4_1_place.odb 4_2_scan.odb \
+  4_gpl.odb 4_gpl.def 4_gpl.v 5_place.odb 5_place.def 5_place.v 6_1_cts.odb 6_2_scan.odb 6_3_repair.odb 6_4_grt.odb \
+  6_5_route.odb 6_6_eco.odb 6_final.odb 6_final.def 6_final.v 6_final.gds
 R20_FINAL_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(R20_RESULTS) STAMPS=$(STAMPS) \
-  $(foreach file,1_synth.v 3_pdn.odb 6_final.odb 6_final.def 6_final.v 6_final.gds,-o $(R20_RESULTS)/$(file))
+  $(foreach file,$(R20_STAGE_FILES),-o $(R20_RESULTS)/$(file))
 R20_OWN := build/own_checks_2_0
 R20_SPARES := SPARE_DB=$(R20_RESULTS)/6_final.odb SPARE_WORK=build/spares_work_2_0 SPARE_PAIRS="ring_clk clk"
 
@@ -153,8 +158,10 @@ release-2.0-macro-hold: $(R20_RESULTS)/6_final.odb
 	sed -n '/^macro /,$$p' $(R20_RESULTS)/logs/macro_pin_hold.log
 
 # RELEASE 2.0 SIGN-OFF
-# The whole run, the own checks with the spare check, the clock report, the hand-off checks, the mutant proofs
-# and the checks of the 2.0 sources against 1.3. The case data of the bench come from the 1.1 sources.
+# The whole run, the own checks with the spare check, the clock report, the hand-off checks, the mutant proofs,
+# the proof of the recovery against the baseline, the checks of the 2.0 sources against 1.3 and the port timing
+# against 1.3, whose layout must stand in build/trogon_psw_1_3 (make signoff builds it first). The case data of
+# the bench come from the 1.1 sources.
 # SIGNOFF_2_0_ARGS passes options to the run, such as --record.
 .PHONY: signoff-2.0
 SIGNOFF_2_0_ARGS ?=
@@ -166,8 +173,10 @@ signoff-2.0: release-2.0-layout release-2.0-views release-1.1-source
 	$(MAKE) --no-print-directory release-2.0-clock-report release-2.0-macro-hold || status=1; \
 	$(MAKE) --no-print-directory release-2.0-handoff || status=1; \
 	$(MAKE) --no-print-directory release-2.0-mutant-proofs release-2.0-mutant-proof-fails || status=1; \
+	$(MAKE) --no-print-directory release-2.0-step2-proof release-2.0-step2-proof-fails || status=1; \
 	$(MAKE) --no-print-directory release-2.0-bench-compare release-2.0-bench-compare-fails \
 	  release-2.0-bench-fails-1.3 release-2.0-rtl-equivalence release-2.0-rtl-equivalence-fails || status=1; \
+	$(MAKE) --no-print-directory port-timing port-timing-fails || status=1; \
 	exit $$status
 
 # RELEASE 2.0 PICTURE
