@@ -148,14 +148,25 @@ release-2.0-spare-netlist-fails: $(R20_RESULTS)/1_synth.v
 	grep -F 'FAIL spare netlist: spare_0_inv_0/A is on _00001_, outside its island' $(R20_RESULTS)/synth/spoiled_spares.log
 
 # HOLD AT THE MACRO PINS
-# The worst hold slack at FF into each macro's pin groups, which step 2's macro clock gates must keep.
-.PHONY: release-2.0-macro-hold
+# The worst hold slack at FF into each macro's pin groups, over the macro's own 50 ps requirement with the
+# SDC's uncertainty and derates. Each must keep the flow's 6 ps hold margin. The judge must fail on a copy of the
+# table with one slack under the floor.
+MACRO_HOLD_FLOOR ?= 6
+.PHONY: release-2.0-macro-hold release-2.0-macro-hold-fails
 release-2.0-macro-hold: FLOW_THREADS = 4
 
 release-2.0-macro-hold: $(R20_RESULTS)/6_final.odb
 	RESULTS_DIR=$(R20_RESULTS) $(call run_layout,scripts/macro_pin_hold.tcl) \
 	  > $(R20_RESULTS)/logs/macro_pin_hold.log 2>&1 || { tail -3 $(R20_RESULTS)/logs/macro_pin_hold.log; exit 1; }
 	sed -n '/^macro /,$$p' $(R20_RESULTS)/logs/macro_pin_hold.log
+	python3 scripts/check_macro_hold.py $(R20_RESULTS)/logs/macro_pin_hold.log --floor $(MACRO_HOLD_FLOOR)
+
+release-2.0-macro-hold-fails: release-2.0-macro-hold
+	awk '/^u_banks.g_macro.2./ && !done { $$5 = "5.00"; done = 1 } { print }' $(R20_RESULTS)/logs/macro_pin_hold.log \
+	  > $(R20_RESULTS)/logs/macro_pin_hold_spoiled.log
+	! python3 scripts/check_macro_hold.py $(R20_RESULTS)/logs/macro_pin_hold_spoiled.log --floor $(MACRO_HOLD_FLOOR) \
+	  > $(R20_RESULTS)/logs/macro_pin_hold_spoiled.judged 2>&1
+	grep -F 'FAIL macro hold: u_banks/g_macro[2].u_sram/u_ram/addr_in 5.00 ps' $(R20_RESULTS)/logs/macro_pin_hold_spoiled.judged
 
 # RELEASE 2.0 SIGN-OFF
 # The whole run, the own checks with the spare check, the clock report, the hand-off checks, the mutant proofs,
@@ -170,7 +181,7 @@ signoff-2.0: release-2.0-layout release-2.0-views release-1.1-source
 	status=0; \
 	signoff run signoff/trogon_psw_2_0.toml -j 8 $(SIGNOFF_2_0_ARGS) || status=1; \
 	$(MAKE) --no-print-directory release-2.0-own release-2.0-spare-netlist release-2.0-spare-netlist-fails || status=1; \
-	$(MAKE) --no-print-directory release-2.0-clock-report release-2.0-macro-hold || status=1; \
+	$(MAKE) --no-print-directory release-2.0-clock-report release-2.0-macro-hold release-2.0-macro-hold-fails || status=1; \
 	$(MAKE) --no-print-directory release-2.0-handoff || status=1; \
 	$(MAKE) --no-print-directory release-2.0-mutant-proofs release-2.0-mutant-proof-fails || status=1; \
 	$(MAKE) --no-print-directory release-2.0-step2-proof release-2.0-step2-proof-fails || status=1; \
@@ -180,7 +191,7 @@ signoff-2.0: release-2.0-layout release-2.0-views release-1.1-source
 	exit $$status
 
 # RELEASE 2.0 PICTURE
-# The 2.0 baseline with its spare islands in black: make picture-2.0 PICTURE_RUN=rNN
+# The 2.0 layout with its spare islands in black: make picture-2.0 PICTURE_RUN=rNN
 .PHONY: picture-2.0
 
 picture-2.0: doc/layout_2_0.png
@@ -194,4 +205,4 @@ $(PICTURE_WORK)/release_2_0.scene: $(R20_RESULTS)/6_final.def scripts/layout_pic
 doc/layout_2_0.png: $(PICTURE_WORK)/release_2_0.scene scripts/layout_picture_draw.py
 	@test -n "$(PICTURE_RUN)" || { echo "name the run of the layout: make picture-2.0 PICTURE_RUN=rNN"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture_draw.py $< $@ --added-label "spare islands" \
-	  --caption "Run $(PICTURE_RUN), release 2.0 baseline (6_final), spare islands in black, drawn by make picture-2.0"
+	  --caption "Run $(PICTURE_RUN), release 2.0 (6_final), spare islands in black, drawn by make picture-2.0"
