@@ -980,17 +980,22 @@ The sum is about 16.2 mW without R5. On the 2.0 baseline's 71.96 mW
   ``ce_q`` rises is the one that reaches the macro, which is the edge at
   which the macro samples ``ce_q`` now. ``read_q`` follows only edges that
   the macro saw, and a write edge returns the old word, which nothing
-  loads, so the read path is unchanged. The enable is launched a full cycle
-  ahead, so its setup at the gate is not the hazard. The gate's delay and
-  drive in the macro's branch are (PR4, PR5). The 1.0 flow cannot take the
+  loads, so the read path is unchanged. Because of the lead below, the
+  gate's ``CLK`` comes ahead of the clock of ``ce_q``'s register, so the
+  enable has less than a cycle: in r30 the macro gates' enables keep 359 to
+  508 ps of setup at SS, and those of the address, skid and entry gates of R2
+  and R4 68.9 to 171.8 ps, against the block's worst of 42.1 ps. The gate's
+  delay and drive in the macro's branch are the hazard (PR4, PR5). The 1.0 flow cannot take the
   gate as it stands: ``flow/cts.tcl`` hangs each macro pin on a BUFx12f fed
   from a leaf of the ``clk`` tree, matched by the pin's net, and
   ``flow/cts_repair.tcl`` aims its input 40 ps ahead of the mean launching
   register. Step 2 gives 2.0 its own copies of these two stages, which place
   the gate beside the pin and fix it, size it to drive the pin as the buffer
-  did (ICGx4 to ICGx8DC, so ``psw_clock_gate`` takes the size as a
-  parameter), keep it out of the tree's sinks and tap its ``CLK`` for the
-  lead below. The gate is in the RTL, so the synthesized netlist and the
+  did (ICGx4 to ICGx8DC), keep it out of the tree's sinks and tap its
+  ``CLK`` for the lead below. Step 2 sizes it in the flow rather than by
+  a parameter of ``psw_clock_gate``, because a parameter's generate block
+  would rename the cell of every clock gate in the design, which the spare
+  table, the spare check and the duty monitor name. The gate is in the RTL, so the synthesized netlist and the
   layout agree on the macros' clocks. Cost: eight gates for eight buffers,
   about 2 um2. The gate's own clock pin replaces the buffer's on the same
   trunk net, and the wire to the macro stops switching on 70% of the
@@ -1039,15 +1044,75 @@ The sum is about 16.2 mW without R5. On the 2.0 baseline's 71.96 mW
   Risk: skew at the port registers and hold buffers. Check: the clock
   report at SS, TT and FF and the views' port timing below.
 
+Step 2 as measured
+~~~~~~~~~~~~~~~~~~
+
+Each change was laid out to GDS with the 2.0 flow and measured by the
+sign-off's power check on the workload at TT, each with an out folder of its
+own, in the order of the table. The figures replace the estimates above
+where they differ.
+
+=====  =====================================  ==========  ===========  ==========  ==========
+run    layout                                 power (mW)  against      measured    estimate
+=====  =====================================  ==========  ===========  ==========  ==========
+r24    baseline                               71.955
+r25    R1, gate left at ICGx1 through         58.137      r24          −13.818     −15.9
+       placement
+r26    R1, gate sized before placement        56.125      r24          −15.830     −15.9
+r27    R1 and R2                              55.474      r26          −0.651      −0.1
+r28    R1, R2 and R4                          55.529      r27          +0.055      −0.1
+r29    R1, R2, R4 and R5                      55.262      r28          −0.267      none
+r30    the same with the spares chosen        55.237      r24          −16.718     −16.2
+       again, signed off
+=====  =====================================  ==========  ===========  ==========  ==========
+
+* R1. The macros draw 15.912 mW less (r26 against r24), as estimated.
+  Each macro's Liberty internal power is within 0.005 mW of 2.851 mW times
+  its ``ce`` duty (0.675 mW at 23.55% to 1.067 mW at 37.26%), so the model
+  charges the gated clock pin only on the edges it sees. The first layout
+  (r25) kept the RTL's ICGx1 on the macro's pin through placement. Its slow
+  edge stretched every read path, global placement ended with 967k um of
+  wire against 747k, placement repair inserted 5,442 buffers against 2,326,
+  and the layout drew 2.1 mW more outside the macros. The flow now sizes
+  the gates before the first placement. The eight gates draw 0.055 mW more
+  than the eight buffers did.
+* R2. The correction banks draw 0.458 mW less, four times the estimate,
+  because the entries no longer follow the ``corr_data`` bus on the idle
+  cycles that the ready term let through, and the logic behind them stops
+  switching too.
+* R3 was dropped. The duty run gives the issue state's enable (registered
+  strobe, ``busy`` or core reset) high on 87.08% of the workload's cycles,
+  so the gate could save at most 12.9% of the issue state's share of the
+  sequencer's 0.95 mW (r27), about 0.1 mW at most, for a gate over the
+  issue state's registers, a new closure of the sequencer's hold and a new
+  class of mutants. The islands
+  at the issue state were chosen again without it (below).
+* R4. The skid and address registers with their gates draw 0.093 mW
+  against 0.252 mW, the ungated flip-flops 0.262 mW less and the ungated
+  trunk 0.103 mW less. The layout as a whole drew 0.055 mW more, which lies
+  inside the spread between rebuilt layouts (lanes 0 and 3 drew 0.11 mW
+  less and lane 4 and the packer more with no change of theirs). The skid
+  enable is high on 14.23% of the cycles and the address enables on 23.55%
+  to 37.26%. R4 is kept on the measure of the classes it changes.
+* R5. ``-max_slew`` of 45 ps lets the builder aim the leaves at 40 ps,
+  four fifths of the 50 ps sink limit, in place of the libraries' 37.5 ps.
+  The tree drew 0.092 mW less with 771 cells against 738, and the layout
+  0.267 mW less, the rest being the spread between layouts.
+
+The spread between two layouts of one netlist that differ only by the
+placement that a small change sets off is about ±0.3 mW in the other logic,
+so changes of a tenth of a milliwatt are judged by the classes they touch.
+The figure of the closed layout is that of its sign-off run.
+
 Spent slack keeps a floor of +10 ps of setup at SS in ``func``, against
 +35.6 ps on 1.3 (r22). The SDC's uncertainties, derates and budgets and the
 flow's 6 ps hold margin are not spent.
 
-Proposed target
-~~~~~~~~~~~~~~~
+Target
+~~~~~~
 
-We propose a goal of ``power_mw`` at most 57.0 mW on the workload for the
-2.0 configuration, 20.2% below 1.3's 71.4 mW (r22). It is set from the 2.0
+The 2.0 configuration holds a goal of ``power_mw`` at most 57.0 mW on the
+workload, 20.2% below 1.3's 71.4 mW (r22). Run r30 measured 55.237 mW. It is set from the 2.0
 baseline, not from 1.3: R1 on the baseline's 71.96 mW gives about
 56.0 mW, which leaves 1.0 mW to the goal for the gates' own power, hold
 buffers at the macro pins and the error of the estimate, and R2 to R4 add
@@ -1113,8 +1178,8 @@ The lead of 1.0 was derived against the mean of the launching registers
 with a BUFx12f beside each macro. Step 2 derives it again for each macro
 against its earliest launching register (PR4), with the gate's own delay
 counted. The macro asks 50 ps of hold at every input. At FF the earliest
-launching register (``ce_q``, ``we_q`` and ``addr_q`` on the ungated clock,
-``wd_q`` behind its write gate) gives about 40 ps of clock to output, and
+launching register (``ce_q`` and ``we_q`` on the ungated clock, ``addr_q``
+behind its address gate from R4, ``wd_q`` behind its write gate) gives about 40 ps of clock to output, and
 the check adds the 8 ps uncertainty, the 6 ps margin and the 5% derate on
 the unshared branches, about 8 ps at the baseline's 144 to 156 ps of clock
 arrival at the macros at FF (r24), so the macro's clock must come at least
@@ -1124,8 +1189,13 @@ earliest register in its copy of the repair stage, and the tap search counts
 the gate's delay at FF, derated, in the branch. On the baseline the worst
 hold slack at each macro's inputs is 35.9 to 45.6 ps at FF (r24, the worst
 at ``addr_in`` of ``g_macro[2]``), which is what is left over the 50 ps
-requirement with today's buffer. The run record of step 2 gives each
-macro's input hold at FF before and after.
+requirement with today's buffer. In r30 the gates were tapped 32.5 to
+42.7 ps ahead of each macro's earliest launching register at FF, and the
+worst hold slack at the macros' inputs is 26.2 to 102.0 ps, the least at
+``addr_in`` of ``g_macro[6]``. It is less than the baseline's and keeps the
+flow's 6 ps margin, which ``make release-2.0-macro-hold`` now judges. The
+lead is set once, after the tree, on estimated wires, and not measured again
+after routing.
 
 Spares in step 2
 ~~~~~~~~~~~~~~~~
@@ -1135,11 +1205,15 @@ names in its run record (PR6). On the baseline they are the flip-flops of
 islands 1, 4, 5 (the pair), 6 and 8 in the west strip, 15 to 20 near the
 sequencer and 9, 22, 23, 24, 31 and 42 along the south edge. The 1.2 points of
 islands 15 to 20 lie at x = 74 to 89 um, while the 2.0 placement puts most
-of the issue state at x = 140 to 160 um and the rest at 80 to 100 um. With
-R3, step 2 chooses the clocks of the islands at each part of the issue state
-from the 2.0 placement again, one flip-flop behind the new gate and one on
-the ungated ``clk``, and the spare check gains an item that each gated spare
-lies within 12 um of a register of its own gate.
+of the issue state at x = 140 to 160 um and the rest at 80 to 100 um.
+R3 was not made, so no new gate sits at the issue state. Step 2 moved
+islands 15 and 18 to the issue state between macro pairs 1 and 2, island 19
+to its west part and island 17 by a few um, and kept 16 and 20 for the
+reach; their flip-flops stay on the ungated ``clk``. The spare check gained
+an item that each unused gated spare flip-flop lies within 12 um of a
+register of its own gate, and the clocks of thirteen flip-flops were chosen
+again on the recovered placement to meet it (r30: 41 flip-flops, worst
+11.56 um, where the lane rule asks for that flip-flop).
 
 Proof of step 2
 ~~~~~~~~~~~~~~~
@@ -1152,11 +1226,17 @@ RTL at the outputs over time: eqcheck where it decides the gated registers
 behavioural model of the macro in each, bounded and by induction, as the
 mutant proofs are. Expected to differ, and listed against the proof's
 undecided points: the eight macros' clock pins, the write entry registers
-(which the baseline loads on idle cycles), ``tag_pipe`` (which the baseline
-shifts on every cycle), and ``open_rows`` and ``live_pipe``, which stay equal
-only under invariants of the sequencer that a register-by-register proof
-does not know. ``addr_q`` and the skid registers load on the same cycles as
-before and are expected equal.
+(which the baseline loads on idle cycles) and the skid registers, whose R4
+enable is a superset of the stall that fills them, so that they differ
+while ``skid_valid`` is low and nothing reads them. ``addr_q`` loads on the
+same cycles as before. ``tag_pipe``, ``open_rows`` and ``live_pipe`` would
+have differed under R3, which was not made. ``make release-2.0-step2-proof``
+does this. eqcheck leaves the gated registers undecided within its budget,
+and the miter proves every output equal by induction and bounded to 32
+cycles, with each macro's array taken from an input that both designs share
+and ``scan_en`` held at 0. Dropping R2's pointer term changes no output (the
+miter proves it equal), so the failing copies are a macro gate enabled by
+``we_q`` and a write entry gate held open.
 
 Port timing
 ~~~~~~~~~~~
