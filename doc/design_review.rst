@@ -726,7 +726,7 @@ and r24 the baseline's sign-off from a clean checkout.
      - serious
      - The target and R1 are worked out on the baseline's figure, with the
        margin left stated.
-     - r24 power; plan, "Proposed target"
+     - r24 power; plan, "Target"
    * - PR11
      - R1 rests on the abstract macro model, which charges its clock on
        every edge, but was presented as a firm saving.
@@ -821,3 +821,160 @@ and r24 the baseline's sign-off from a clean checkout.
      - The plan says why: a tie-fed gate is what a metal fix can change.
        The structure check passes.
      - ``structure`` of r24; a tie move is not yet rehearsed
+
+Release 2.0 step 2
+------------------
+
+Each row of the plan review is met by a run or test of step 2. Runs r25 to
+r29 are the recovery's layouts (runs/r25_recovery_steps.rst) and r30 the
+sign-off of the recovered 2.0 (runs/r30_release_2_0_closure.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - id
+     - step 2 run or test
+   * - PR1
+     - Mutants of r30 (no survivor on a new enable; the draw met one, mutant
+       4, caught); ``make release-2.0-step2-proof-fails`` refutes a shut macro
+       gate and an open write entry gate.
+   * - PR2
+     - Four-state reset on the RTL and the final netlist in r30; core_reset and
+       ring_reset runs of the locked bench in r30; the new enables need no
+       reset term, since their registers hold data alone.
+   * - PR3
+     - Goals of r30 (``workload_ns`` 23,347.48 ns, ``bench_rebuild_cycles``
+       4,286); ``make release-2.0-bench-compare`` and its ``-fails`` in r30.
+   * - PR4
+     - ``make release-2.0-macro-hold`` in r24 (35.9 ps least) and r30 (26.2 ps
+       least), now judged against the 6 ps margin, and its ``-fails``; the lead
+       against the earliest register in ``flow/cts_repair_2_0.tcl``.
+   * - PR5
+     - Power of r25 to r30 against the baseline (plan, "Step 2 as measured");
+       setup +42.1 ps at SS in r30 against the +10 ps floor.
+   * - PR6
+     - ``equiv`` of r30 decides every spare flip-flop; the ungated ``clk``
+       spares and their leaves are named in r30's spare list
+       (``build/trogon_psw_2_0/views/trogon_psw_spares.txt``).
+   * - PR7
+     - ``make release-2.0-step2-proof`` (r30 record).
+   * - PR8
+     - ``make port-timing`` against 1.3 (r30 record); doc/integration.rst,
+       "Release 2.0".
+   * - PR9
+     - ``power_mw`` goal in signoff/trogon_psw_2_0.toml, met in r30 (55.237
+       mW); the macros' Liberty power against duty in r26.
+   * - PR10
+     - Goal set from the baseline; r30 against r24 (−16.718 mW).
+   * - PR11
+     - Each macro's internal power against 2.851 mW × duty (r26, within
+       0.005 mW).
+   * - PR12
+     - ``flow/cts_2_0.tcl`` and ``flow/cts_repair_2_0.tcl``; the gate sized
+       before placement (``flow/spare_place.tcl``), after r25 showed the
+       ICGx1's cost; ``equiv`` and ``clocks`` of r30.
+   * - PR13
+     - R3 dropped on its duty (87.08%, ``make power-duty``); no gate at the
+       issue state.
+   * - PR14
+     - The proof's points against ``tests/release_2_0_proof/expected_points.txt``
+       (macro clock pins, write entries, skid registers).
+   * - PR15
+     - Gate reach item of the spare check (``SPARE_GATE_REACH``), passing in r30
+       and failing on ``make spare-check-gate-fails``; islands 15, 17, 18 and
+       19 moved.
+   * - PR16
+     - Skid enable from registered state and ``beat_move``; the step 2 proof
+       covers it; random runs with back-pressure in r30.
+   * - PR17
+     - Plan, "Sources and bench"; the bench is locked.
+   * - PR18
+     - ``corr_valid`` to the entry gates' enable: 84.9 ps of setup at SS and the
+       worst setup path at TT in r30; the ``corr_*`` row of the port timing.
+   * - PR19
+     - ``make release-2.0-spare-netlist`` and its ``-fails`` in r30; ``rtl`` of
+       r30.
+   * - PR20
+     - ``make release-2.0-macro-hold`` (r30).
+   * - PR21
+     - Duty measured before R3 and R4 were made (r25 record).
+   * - PR22
+     - This table and the records r25 and r30.
+   * - PR23
+     - ``structure`` of r30; no tie move rehearsed (open).
+
+Release 2.0 step 2 review
+-------------------------
+
+One fresh reviewer read the recovered RTL against the baseline RTL, the new
+flow stages and the sign-off report of r30 once, before a release run, and
+gave RF1 to RF9. The reviewer found no change of the RTL that can alter an
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF1
+     - The macros' input hold at FF fell from 35.9 to 26.2 ps, the lead is set
+       once on estimated wires, and nothing judged the figure.
+     - serious
+     - Accepted at 26.2 ps, which keeps the flow's 6 ps margin; the check now
+       fails under that margin. Re-tapping on routed wires is open.
+     - ``make release-2.0-macro-hold`` and its ``-fails``
+   * - RF2
+     - The hand-off step's sub-make rebuilt 4_1_place to 5_place of 2.0 with the
+       1.0 rules and stopped in the 1.0 tree stage.
+     - serious
+     - Every 2.0 stage file is named old in those sub-makes; the rebuilt
+       files were byte for byte the same, and the hand-off passed again.
+     - r30 rerun; a dry-run check with a failing copy is open
+   * - RF3
+     - The step 2 proof failed on the skid registers, which the plan expected
+       equal, and the proof was not part of the sign-off.
+     - serious
+     - The skid registers are expected to differ (superset enable); the
+       proof and its failing copies run in ``make signoff-2.0``.
+     - ``make release-2.0-step2-proof`` and ``-fails``
+   * - RF4
+     - ``corr_valid`` now reaches a gate's latch, the integration notes said
+       every input is registered, and the port table has no r24 column.
+     - minor
+     - doc/integration.rst, "Release 2.0", states the path; the baseline
+       column is open.
+     - doc/integration.rst
+   * - RF5
+     - A metal fix feeding a macro input from an early spare flip-flop could
+       break the macro hold.
+     - minor
+     - A 2.x metal fix runs the macro hold check (integration notes).
+     - doc/integration.rst; open until a fix is made
+   * - RF6
+     - The gate reach passes with 0.44 um to spare, and one spare sits behind
+       an address gate.
+     - minor
+     - Open: the release layout is the same placement, so the check is
+       judged again there.
+     - spare check of the release run
+   * - RF7
+     - The build guard covers only listed goals at the top make, not reading
+       goals, and tools left running after a killed make.
+     - minor
+     - Open.
+     - none yet
+   * - RF8
+     - The duty monitor does not check the 17 new gates' edges.
+     - minor
+     - Open.
+     - none yet
+   * - RF9
+     - The plan said the gate's enable has a full cycle and stopped at r29.
+     - minor
+     - Plan corrected (enable setup of r30, r30 row).
+     - doc/plan.rst

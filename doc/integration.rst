@@ -12,8 +12,10 @@ releases are handed off: release 1.0, signed off in run r13; release 1.1,
 the same layout with the saturation event added by an ECO (r16); release
 1.2, which adds spare cells (r20); and release 1.3, which adds the
 empty-strobe flag and the REVISION register in the metal layers alone (r22).
-The sections after the release sections describe 1.0, and hold for the
-later releases except where their sections say otherwise.
+Release 2.0 respins the base layers with the function of 1.3 and clock gates
+that cut the power on the workload (r30). The sections after the release
+sections describe 1.0, and hold for the later releases except where their
+sections say otherwise.
 
 Release 1.1
 -----------
@@ -166,6 +168,54 @@ change (run r21).
   r22), within 0.4 ps, 0.1 mW and 0.01 mV of 1.2. The ring side's new gates have over 5 ns of setup slack
   at ``ring_clk``'s 10 ns period, and the condition-4 path over 350 ps.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of every layer with the function of 1.3. It
+gates the clock of each correction macro and of a few register groups that
+1.3 clocked on every cycle, and it was signed off on its own configuration
+(signoff/trogon_psw_2_0.toml, run r30).
+
+* Firmware. REVISION reads 0x0200. Every other register, field and event
+  behaves as in 1.3; ``make release-2.0-step2-proof`` proves the 2.0 RTL equal
+  to the 2.0 baseline at every output, and the baseline equals the 1.3 RTL
+  with REVISION at 0x0103 (``make release-2.0-rtl-equivalence``).
+* Power. 55.2 mW on the workload at TT (r30) against 71.4 mW for 1.3 (r22),
+  16.2 mW less a slice. The macros' share rests on their abstract model,
+  which charges the clock pin on each edge that reaches it; a memory that
+  gates its own clock inside would save less.
+* Clocks. Each macro's ``clk`` pin is driven by a clock gate of its own
+  (``u_banks/g_macro[m].u_clock_gate/u_icg``, ICGx8DC) enabled by the
+  macro's registered chip enable, so the macro sees only the edges on which
+  it is accessed. The write entries, the packer's skid registers and each
+  macro's address register sit behind gates as well. In ``shift`` every gate
+  is open. ``ring_clk`` arrives 25.6 ps later at SS (14.5 ps at FF) at the
+  ring port registers than in 1.3, because the tree builder used three levels
+  where 1.3's tree has two; the 10 ns clock keeps over 450 ps of setup at
+  its inputs.
+* Ports and pins. No port, pin, layer or position changes. The 2.0 abstract
+  is the 1.0 one pin for pin (``make release-2.0-handoff``).
+* Timing models. The views of 2.0 replace those of 1.3, and the top must
+  time the block again with them. Against 1.3, at SS (``make port-timing``,
+  r30): ``inv_ready`` leaves 79 ps later (clock to output 595 ps), and
+  ``inv_valid`` needs 46 ps more setup; ``cmd_strobe`` needs 14 ps less;
+  ``corr_valid`` needs 5 ps more, now into the entry gates; ``out_ready``
+  needs 11 ps more and is captured by 138 registers, not 268, since the skid
+  no longer takes it; the ring ports move with ``ring_clk``. Every budget of
+  the interface table below holds. The mean clock arrival at the port
+  registers of ``clk`` is 354 ps at SS, 259 ps at TT and 207 ps at FF.
+* Drop. 4.00 mV on VDD and 3.91 mV on VSS (0.57%), against 4.41 mV in 1.3.
+* Scan chains. Eight chains of the 2.0 layout with 8,665 flip-flops, the 77
+  spare flip-flops among them; ``trogon_psw_chains.txt`` of the 2.0 views
+  gives their order, which is new.
+* Spares. 48 islands of 749 cells, designed in and listed with their clocks
+  and leaves in ``trogon_psw_spares.txt``. Each gated spare flip-flop lies
+  within 12 um of a register of its gate. A 2.x metal fix must run the macro
+  hold check (``make release-2.0-macro-hold``) as well as the spare check,
+  because a spare flip-flop on an early leaf that drives a macro input
+  launches sooner after the macro's clock than the registers that the lead
+  was set against (26.2 ps of hold slack is the least at the macros in r30).
+
 Hand-off views
 --------------
 
@@ -303,7 +353,9 @@ Port budgets
 ------------
 
 Every input is registered at the edge and every output comes from a
-register. The budgets below are the delay outside the block, counted from
+register. In release 2.0 ``corr_valid`` also reaches the enable latch of the
+two write entries' clock gates, whose check the block times against the same
+edge. The budgets below are the delay outside the block, counted from
 the mean clock arrival at the block's registers. Minimum delays are 0
 against the same arrival. Inputs are assumed driven by
 ``BUFx2_ASAP7_75t_R`` and every port is loaded with 4 fF.
