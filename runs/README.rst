@@ -38,6 +38,13 @@ r22    75d6d42   1.0 and 1.1 PASS, 1.2  +35.6 (1.3)      0          +9.0        
 r23    ‖         1.3 power breakdown
 r24    0757b8e   2.0 baseline, SIGNOFF  +37.9 (2.0)      0          +8.1      79          0      52,514
                  PASS
+r25    91d0f90   2.0 R1, power 58.137   +34.2 (flow)     0          +12.8                        56,205
+r26    d65828b   2.0 R1, power 56.125   +27.2 (flow)     0          +14.0                        53,591
+r27    02fb475   2.0 R2, power 55.474   +30.6 (flow)     0          +14.1                        52,954
+r28    eda52eb   2.0 R4, power 55.529   +28.6 (flow)     0          +13.8                        53,720
+r29    a42daea   2.0 R5, power 55.262   +25.3 (flow)     0          +12.4                        54,033
+r30    3beaa54   2.0 SIGNOFF PASS,      +42.1 (2.0)      0          +12.0                 0      53,944
+                 power 55.237
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
@@ -53,13 +60,14 @@ r08_whole_signoff.rst, r09_closure.rst, r10_mutant_proofs.rst, r11_fast_corner_a
 r13_release_signoff.rst, r14_release_bars.rst, r15_eco_release_1_1.rst, r16_release_1_1_signoff.rst,
 r17_release_1_1_bars.rst, r18_eco_release_1_2.rst, r19_metal_rehearsal.rst, r20_release_1_2_signoff.rst,
 r21_fix_release_1_3.rst, r22_release_1_3_signoff.rst, r23_power_1_3.rst,
-r24_release_2_0_baseline.rst.
+r24_release_2_0_baseline.rst, r25_recovery_steps.rst (r25 to r29),
+r30_release_2_0_closure.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
 for 1.0 (rows ``trogon_psw``) and by the same runs of
 ``signoff/trogon_psw_1_1.toml`` for 1.1 (rows ``trogon_psw_1_1``) and
 ``signoff/trogon_psw_1_2.toml`` for 1.2 (rows ``trogon_psw_1_2``) and
 ``signoff/trogon_psw_1_3.toml`` for 1.3 (rows ``trogon_psw_1_3``, r22) and
-``signoff/trogon_psw_2_0.toml`` for the 2.0 baseline (rows ``trogon_psw_2_0``, r24), and holds
+``signoff/trogon_psw_2_0.toml`` for 2.0 (rows ``trogon_psw_2_0``, r30; r24 wrote the baseline's), and holds
 the figures that later whole runs are held to. runs/excerpts/ keeps
 the closing lines of the sign-off reports.

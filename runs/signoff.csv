@@ -56,16 +56,16 @@ trogon_psw_1_3,synth_cells,42884
 trogon_psw_1_3,timed_endpoints,36032
 trogon_psw_1_3,wire_length_um,644625
 trogon_psw_2_0,bench_rebuild_cycles,4286
-trogon_psw_2_0,cell_area_um2,7934.41
+trogon_psw_2_0,cell_area_um2,8030.05
 trogon_psw_2_0,core_area_um2,24523.6
 trogon_psw_2_0,die_area_um2,25373.9
 trogon_psw_2_0,excepted_endpoints,228
 trogon_psw_2_0,exceptions,20
-trogon_psw_2_0,hold_slack_ns,0.008088
+trogon_psw_2_0,hold_slack_ns,0.012047
 trogon_psw_2_0,max_delays_ns,10.9435
 trogon_psw_2_0,period_ns,0.9435
-trogon_psw_2_0,power_mw,71.9549
-trogon_psw_2_0,setup_slack_ns,0.037905
-trogon_psw_2_0,synth_cells,43525
-trogon_psw_2_0,timed_endpoints,36049
-trogon_psw_2_0,wire_length_um,639003
+trogon_psw_2_0,power_mw,55.2369
+trogon_psw_2_0,setup_slack_ns,0.042064
+trogon_psw_2_0,synth_cells,44142
+trogon_psw_2_0,timed_endpoints,36083
+trogon_psw_2_0,wire_length_um,670715
