@@ -91,6 +91,10 @@ signoff run signoff/trogon_psw_2_0.toml --only lock,design,bench,coverage,mutant
     --out build/signoff/ci_function_2_0 > "$logs/function-2.0.log" 2>&1 &
 function_2_0_job=$!
 
+# The recovered 2.0 RTL against the baseline RTL at every output, and the failing copies.
+make release-2.0-step2-proof release-2.0-step2-proof-fails > "$logs/step2-proof.log" 2>&1 &
+step2_proof_job=$!
+
 step equivalence make equivalence
 step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.def -j 4 \
     --out build/signoff/ci_early
@@ -108,6 +112,8 @@ wait $function_1_3_job
 record function-1.3 $?
 wait $function_2_0_job
 record function-2.0 $?
+wait $step2_proof_job
+record step2-proof $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
