@@ -934,7 +934,7 @@ output.
      - serious
      - Every 2.0 stage file is named old in those sub-makes; the rebuilt
        files were byte for byte the same, and the hand-off passed again.
-     - r30 rerun; a dry-run check with a failing copy is open
+     - r30 rerun; ``make release-2.0-final-make-check`` and its ``-fails``
    * - RF3
      - The step 2 proof failed on the skid registers, which the plan expected
        equal, and the proof was not part of the sign-off.

@@ -130,6 +130,36 @@ release-2.0-handoff: $(R20_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).l
 	python3 eco/compare_abstract.py $(RELEASE_1_0)/views/$(DESIGN).lef $(R20_RESULTS)/views/$(DESIGN).lef || status=1; \
 	exit $$status
 
+# STAGES LEFT ALONE
+# A dry run of the rules that the final sub-makes run must name no stage script, and must name one once a
+# stage file is left off the list of old files.
+R20_STAGE_NAMES := floorplan scan_swap pdn global_place_first scan_stitch global_place place cts scan_reorder \
+  cts_repair global_route detail_route eco finish
+r20_empty :=
+R20_STAGE_SCRIPTS = $(subst $(r20_empty) $(r20_empty),|,$(strip $(R20_STAGE_NAMES)))
+R20_FINAL_GOALS = views clock-report views-readback slice-placement-check SLICES=build/slices_work_2_0 \
+  signoff-own OWN=$(R20_OWN) XPROP_RTL_FILES="$(R20_RTL_FILES)" PLACED_DEF=$(R20_RESULTS)/5_place.def \
+  FLOORPLAN_DEF=$(R20_FRONT)/2_floorplan.def
+
+# $(1) stage files named old, $(2) log
+define r20_final_dry_run
+	@mkdir -p $(R20_RESULTS)/logs
+	$(MAKE) -n --no-print-directory RESULTS_DIR=$(R20_RESULTS) STAMPS=$(STAMPS) \
+	  $(foreach file,$(1),-o $(R20_RESULTS)/$(file)) $(R20_FINAL_GOALS) > $(2) 2>&1
+endef
+
+.PHONY: release-2.0-final-make-check release-2.0-final-make-check-fails
+
+release-2.0-final-make-check:
+	$(call r20_final_dry_run,$(R20_STAGE_FILES),$(R20_RESULTS)/logs/final_make_dry.log)
+	! grep -E -- '-exit flow/($(R20_STAGE_SCRIPTS))\.tcl' $(R20_RESULTS)/logs/final_make_dry.log
+	@echo "PASS final sub-makes: no stage of $(R20_RESULTS) would be rebuilt by the 1.0 rules"
+
+release-2.0-final-make-check-fails:
+	$(call r20_final_dry_run,$(filter-out 5_place.odb,$(R20_STAGE_FILES)),$(R20_RESULTS)/logs/final_make_dry_spoiled.log)
+	grep -m1 -E -- '-exit flow/place\.tcl' $(R20_RESULTS)/logs/final_make_dry_spoiled.log
+	@echo "PASS final sub-makes: with 5_place.odb left off, the dry run rebuilds the placement"
+
 # SPARE NETLIST CHECK
 # The netlist with the spares must hold every synthesized cell as it was and add only spares, each on its own
 # island's tie-low net and its flip-flops' clocks. The check must fail on a copy whose first spare inverter
@@ -182,6 +212,7 @@ signoff-2.0: release-2.0-layout release-2.0-views release-1.1-source
 	signoff run signoff/trogon_psw_2_0.toml -j 8 $(SIGNOFF_2_0_ARGS) || status=1; \
 	$(MAKE) --no-print-directory release-2.0-own release-2.0-spare-netlist release-2.0-spare-netlist-fails || status=1; \
 	$(MAKE) --no-print-directory release-2.0-clock-report release-2.0-macro-hold release-2.0-macro-hold-fails || status=1; \
+	$(MAKE) --no-print-directory release-2.0-final-make-check release-2.0-final-make-check-fails || status=1; \
 	$(MAKE) --no-print-directory release-2.0-handoff || status=1; \
 	$(MAKE) --no-print-directory release-2.0-mutant-proofs release-2.0-mutant-proof-fails || status=1; \
 	$(MAKE) --no-print-directory release-2.0-step2-proof release-2.0-step2-proof-fails || status=1; \
