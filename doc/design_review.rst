@@ -971,8 +971,9 @@ output.
    * - RF8
      - The duty monitor does not check the 17 new gates' edges.
      - minor
-     - Open.
-     - none yet
+     - A monitor of the 2.0 gates checks each gated edge against its enable
+       cycle by cycle (17 gates, no mismatch on the workload).
+     - ``make power-duty POWER_RELEASE=2.0`` and ``make power-duty-fails``
    * - RF9
      - The plan said the gate's enable has a full cycle and stopped at r29.
      - minor

@@ -59,18 +59,35 @@ DUTY_DESIGN_2.0 := design_2_0.json
 DUTY_DESIGN = $(DUTY_DESIGN_$(POWER_RELEASE))
 DUTY_WORK = $(POWER_WORK)/duty_$(call power_tag,$(POWER_RELEASE))
 DUTY_MONITOR := tests/power/duty_monitor.sv
+# Release 2.0 adds a monitor of its own gates, which checks each gated edge against its enable cycle by cycle.
+DUTY_MONITORS_1.3 := $(DUTY_MONITOR)
+DUTY_MONITORS_2.0 := $(DUTY_MONITOR) tests/power/duty_monitor_2_0.sv
+DUTY_TOPS_1.3 := trogon_psw_tb power_duty_monitor
+DUTY_TOPS_2.0 := trogon_psw_tb power_duty_monitor power_duty_monitor_2_0
+DUTY_MONITORS = $(DUTY_MONITORS_$(POWER_RELEASE))
+DUTY_TOPS = $(DUTY_TOPS_$(POWER_RELEASE))
+DUTY_PLUSARGS ?=
 
-power-duty: $(DUTY_DESIGN) $(DUTY_MONITOR)
+power-duty: $(DUTY_DESIGN) $(DUTY_MONITORS)
 	@test -n "$(DUTY_DESIGN)" || { echo "FAIL power duty: no release $(POWER_RELEASE), take 1.3 or 2.0"; exit 1; }
 	rm -rf $(DUTY_WORK)
 	mkdir -p $(DUTY_WORK)
 	files=$$(python3 tests/power/bench_files.py $(DUTY_DESIGN)) || { echo "$$files"; exit 1; }; \
-	  printf '%s\n' $(CELL_MODELS) $$files $(DUTY_MONITOR) > $(DUTY_WORK)/files.f
+	  printf '%s\n' $(CELL_MODELS) $$files $(DUTY_MONITORS) > $(DUTY_WORK)/files.f
 	plusargs=$$(python3 tests/power/bench_files.py $(DUTY_DESIGN) --plusargs) || { echo "$$plusargs"; exit 1; }; \
-	  status=0; $(call run_sim,$(DUTY_WORK)/files.f,trogon_psw_tb power_duty_monitor) $$plusargs \
+	  status=0; $(call run_sim,$(DUTY_WORK)/files.f,$(DUTY_TOPS)) $$plusargs $(DUTY_PLUSARGS) \
 	  > $(DUTY_WORK)/workload.log 2>&1 || status=$$?; \
-	  sed -n '/^Duty over the workload/,/^\(PASS\|FAIL\) power duty/p' $(DUTY_WORK)/workload.log; \
+	  sed -n '/^\(Duty over the workload\|Gates of release 2.0\)/,/^\(PASS\|FAIL\) power duty/p' $(DUTY_WORK)/workload.log; \
 	  grep -h '^BENCH' $(DUTY_WORK)/workload.log || echo "FAIL power duty: the bench gave no result"; \
 	  [ $$status -eq 0 ] || echo "FAIL power duty: the simulator ended with status $$status"; \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(DUTY_WORK)/workload.log \
 	    && grep -q '^PASS power duty' $(DUTY_WORK)/workload.log && ! grep -q '^FAIL power duty' $(DUTY_WORK)/workload.log
+
+# The 2.0 gates' check must fail when each gated edge is set against the enable of the cycle before.
+.PHONY: power-duty-fails
+power-duty-fails:
+	@mkdir -p $(POWER_WORK)
+	! $(MAKE) --no-print-directory power-duty POWER_RELEASE=2.0 DUTY_PLUSARGS=+duty_delayed \
+	  POWER_WORK=$(POWER_WORK)/delayed > $(POWER_WORK)/duty_delayed.log 2>&1
+	grep -m1 '^FAIL power duty: u_banks/g_macro\[0\].u_clock_gate/u_icg pulsed against its enable' \
+	  $(POWER_WORK)/duty_delayed.log
