@@ -946,9 +946,9 @@ output.
      - ``corr_valid`` now reaches a gate's latch, the integration notes said
        every input is registered, and the port table has no r24 column.
      - minor
-     - doc/integration.rst, "Release 2.0", states the path; the baseline
-       column is open.
-     - doc/integration.rst
+     - doc/integration.rst, "Release 2.0", states the path; r30's record
+       compares the port timing with the baseline's as well.
+     - doc/integration.rst; ``make port-timing`` against r24
    * - RF5
      - A metal fix feeding a macro input from an early spare flip-flop could
        break the macro hold.

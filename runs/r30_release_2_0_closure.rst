@@ -146,6 +146,16 @@ ring_*      92.9 ps           118.5 ps          arrival +25.6 ps; ``ring_in_vali
 The FF columns and every row are in the table; doc/integration.rst says what
 the top must time again.
 
+Against the baseline (``make port-timing PORT_TIMING_OLD=build/trogon_psw_2_0_baseline``,
+the baseline's own views), step 2 itself moved the mean arrival at the port
+registers by −2.1 to +11.8 ps at SS, the most on ``out_*``, whose 130 skid
+registers no longer capture ``out_ready``. ``corr_valid`` became the
+``corr_*`` pin that sets the interface's setup arc (−9.4 ps against 30.9 ps
+for ``corr_addr[10]``), since it now reaches the entry gates' latches;
+``inv_ready`` leaves 29.6 ps later and ``ring_in_valid`` keeps 62.1 ps less
+setup margin (456.7 ps). The rest of the change against 1.3 was in the
+baseline already.
+
 Steps that failed and were run again
 ------------------------------------
 
