@@ -477,23 +477,23 @@ Islands
 
 Spares come in islands of one fixed mix, all RVT like the rest of the block:
 
-=================================  =====  =====================================
-cell                               count  for
-=================================  =====  =====================================
-``INVx1_ASAP7_75t_R``              2      polarity, a second load
-``BUFx2_ASAP7_75t_R``              2      buffering
-``NAND2x1_ASAP7_75t_R``            2      a term added to or taken from a
-                                          condition, an inverter
-``NOR2x1_ASAP7_75t_R``             2      the same, an inverter
-``AOI22x1_ASAP7_75t_R``            1      a 2:1 select, an and-or term
-``OAI22x1_ASAP7_75t_R``            1      the same in the other polarity
-``XOR2x1_ASAP7_75t_R``             1      a compare, a bit inverted under
-                                          control
-``HB1xp67_ASAP7_75t_R``            1      hold on a new connection
-``SDFHx1_ASAP7_75t_R``             1 or 2 a pipeline stage, a sticky bit
-``TIELOx1_ASAP7_75t_R``            1      every spare input
-``TIEHIx1_ASAP7_75t_R``            1      a constant for a fix
-=================================  =====  =====================================
+=================================  ======  =====================================
+cell                               count   for
+=================================  ======  =====================================
+``INVx1_ASAP7_75t_R``              2       polarity, a second load
+``BUFx2_ASAP7_75t_R``              2       buffering
+``NAND2x1_ASAP7_75t_R``            2       a term added to or taken from a
+                                           condition, an inverter
+``NOR2x1_ASAP7_75t_R``             2       the same, an inverter
+``AOI22x1_ASAP7_75t_R``            1       a 2:1 select, an and-or term
+``OAI22x1_ASAP7_75t_R``            1       the same in the other polarity
+``XOR2x1_ASAP7_75t_R``             1       a compare, a bit inverted under
+                                           control
+``HB1xp67_ASAP7_75t_R``            1       hold on a new connection
+``SDFHx1_ASAP7_75t_R``             1 or 2  a pipeline stage, a sticky bit
+``TIELOx1_ASAP7_75t_R``            1       every spare input
+``TIEHIx1_ASAP7_75t_R``            1       a constant for a fix
+=================================  ======  =====================================
 
 A spare is named ``spare_<island>_<cell>`` (``spare_12_nand_0``,
 ``spare_3_dff_1``, ``spare_12_tie_low``). Every logic spare input and every

@@ -52,18 +52,18 @@ slew violations.
 In r26 each macro's Liberty internal power follows 2.851 mW times its
 ``ce`` duty (PR11):
 
-===========  ========  ==============  ===========  ===========  ==========
+===========  ========  ==============  ===========  ============  ==========
 macro        ce duty   baseline (r24)  r26          2.851 × duty  difference
-===========  ========  ==============  ===========  ===========  ==========
-g_macro[0]   36.88%    2.855 mW        1.056 mW     1.051 mW     +0.004
-g_macro[1]   37.26%    2.855 mW        1.067 mW     1.062 mW     +0.005
-g_macro[2]   34.55%    2.855 mW        0.990 mW     0.985 mW     +0.005
-g_macro[3]   33.77%    2.855 mW        0.968 mW     0.963 mW     +0.005
-g_macro[4]   25.62%    2.854 mW        0.734 mW     0.730 mW     +0.004
-g_macro[5]   25.88%    2.854 mW        0.741 mW     0.738 mW     +0.004
-g_macro[6]   24.07%    2.854 mW        0.690 mW     0.686 mW     +0.004
-g_macro[7]   23.55%    2.854 mW        0.675 mW     0.671 mW     +0.004
-===========  ========  ==============  ===========  ===========  ==========
+===========  ========  ==============  ===========  ============  ==========
+g_macro[0]   36.88%    2.855 mW        1.056 mW     1.051 mW      +0.004
+g_macro[1]   37.26%    2.855 mW        1.067 mW     1.062 mW      +0.005
+g_macro[2]   34.55%    2.855 mW        0.990 mW     0.985 mW      +0.005
+g_macro[3]   33.77%    2.855 mW        0.968 mW     0.963 mW      +0.005
+g_macro[4]   25.62%    2.854 mW        0.734 mW     0.730 mW      +0.004
+g_macro[5]   25.88%    2.854 mW        0.741 mW     0.738 mW      +0.004
+g_macro[6]   24.07%    2.854 mW        0.690 mW     0.686 mW      +0.004
+g_macro[7]   23.55%    2.854 mW        0.675 mW     0.671 mW      +0.004
+===========  ========  ==============  ===========  ============  ==========
 
 The eight gates draw 0.090 mW against 0.035 mW for the buffers. The 2.0
 repair stage taps each gate's ``CLK`` for a lead of 40 ps against the
