@@ -45,6 +45,8 @@ r28    eda52eb   2.0 R4, power 55.529   +28.6 (flow)     0          +13.8       
 r29    a42daea   2.0 R5, power 55.262   +25.3 (flow)     0          +12.4                        54,033
 r30    3beaa54   2.0 SIGNOFF PASS,      +42.1 (2.0)      0          +12.0                 0      53,944
                  power 55.237
+r31    3beaa54   2.0 release bars on
+                 r30's layout, PASS
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
@@ -61,7 +63,7 @@ r13_release_signoff.rst, r14_release_bars.rst, r15_eco_release_1_1.rst, r16_rele
 r17_release_1_1_bars.rst, r18_eco_release_1_2.rst, r19_metal_rehearsal.rst, r20_release_1_2_signoff.rst,
 r21_fix_release_1_3.rst, r22_release_1_3_signoff.rst, r23_power_1_3.rst,
 r24_release_2_0_baseline.rst, r25_recovery_steps.rst (r25 to r29),
-r30_release_2_0_closure.rst.
+r30_release_2_0_closure.rst, r31_release_bars_rehearsal.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
 for 1.0 (rows ``trogon_psw``) and by the same runs of
