@@ -959,9 +959,9 @@ output.
      - The gate reach passes with 0.44 um to spare, and one spare sits behind
        an address gate.
      - minor
-     - Open: the release layout is the same placement, so the check is
-       judged again there.
-     - spare check of the release run
+     - Open: the release run rebuilt the same placement byte for byte, and
+       its spare check passed with the same 11.56 um against 12 um.
+     - spare check of r32
    * - RF7
      - The build guard covers only listed goals at the top make, not reading
        goals, and tools left running after a killed make.

@@ -13,7 +13,8 @@ the same layout with the saturation event added by an ECO (r16); release
 1.2, which adds spare cells (r20); and release 1.3, which adds the
 empty-strobe flag and the REVISION register in the metal layers alone (r22).
 Release 2.0 respins the base layers with the function of 1.3 and clock gates
-that cut the power on the workload (r30). The sections after the release
+that cut the power on the workload, closed in r30 and released from a clean
+checkout in r32 with the same layout. The sections after the release
 sections describe 1.0, and hold for the later releases except where their
 sections say otherwise.
 
@@ -174,7 +175,9 @@ Release 2.0
 Release 2.0 is a new layout of every layer with the function of 1.3. It
 gates the clock of each correction macro and of a few register groups that
 1.3 clocked on every cycle, and it was signed off on its own configuration
-(signoff/trogon_psw_2_0.toml, run r30).
+(signoff/trogon_psw_2_0.toml, run r30). The release run r32 rebuilt the
+same layout byte for byte from a clean checkout and signed it off again, and
+its views are the ones handed off under the tag ``v2.0``.
 
 * Firmware. REVISION reads 0x0200. Every other register, field and event
   behaves as in 1.3; ``make release-2.0-step2-proof`` proves the 2.0 RTL equal

@@ -47,6 +47,11 @@ r30    3beaa54   2.0 SIGNOFF PASS,      +42.1 (2.0)      0          +12.0       
                  power 55.237
 r31    3beaa54   2.0 release bars on
                  r30's layout, PASS
+r32    cfa4ebc   1.0, 1.1 PASS, 1.2,    +42.1 (2.0)      0          +12.0                 0      53,944
+                 1.3 OPEN (tool), 2.0
+                 PASS, clean checkout
+r33    cfa4ebc   2.0 release bars on
+                 r32's build, PASS
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
@@ -63,13 +68,14 @@ r13_release_signoff.rst, r14_release_bars.rst, r15_eco_release_1_1.rst, r16_rele
 r17_release_1_1_bars.rst, r18_eco_release_1_2.rst, r19_metal_rehearsal.rst, r20_release_1_2_signoff.rst,
 r21_fix_release_1_3.rst, r22_release_1_3_signoff.rst, r23_power_1_3.rst,
 r24_release_2_0_baseline.rst, r25_recovery_steps.rst (r25 to r29),
-r30_release_2_0_closure.rst, r31_release_bars_rehearsal.rst.
+r30_release_2_0_closure.rst, r31_release_bars_rehearsal.rst,
+r32_release_2_0_signoff.rst, r33_release_2_0_bars.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
 for 1.0 (rows ``trogon_psw``) and by the same runs of
 ``signoff/trogon_psw_1_1.toml`` for 1.1 (rows ``trogon_psw_1_1``) and
 ``signoff/trogon_psw_1_2.toml`` for 1.2 (rows ``trogon_psw_1_2``) and
 ``signoff/trogon_psw_1_3.toml`` for 1.3 (rows ``trogon_psw_1_3``, r22) and
-``signoff/trogon_psw_2_0.toml`` for 2.0 (rows ``trogon_psw_2_0``, r30; r24 wrote the baseline's), and holds
+``signoff/trogon_psw_2_0.toml`` for 2.0 (rows ``trogon_psw_2_0``, r30, written again with the same values by r32; r24 wrote the baseline's), and holds
 the figures that later whole runs are held to. runs/excerpts/ keeps
 the closing lines of the sign-off reports.
