@@ -27,7 +27,7 @@ mutant_proof_cut = $(MUTANT_PROOF_PYTHON) tests/mutant_proofs/cut_design.py $(1)
 # it may change at any time, those that must be equal only while a valid bit of the frozen lane is high, and
 # invariants of the frozen design that tie each stage of the result tag pipe to the same stage of the lane.
 # Mutant 93 adds monitors of the frozen row buffer and compares the crossbar and lane registers only while a
-# valid lane reads slot 0. Its induction step has not passed, so it is not in the list.
+# valid lane reads slot 0. Its invariants also cover the lane positions, busy and the final beat (run r34).
 
 .PHONY: mutant-proofs mutant-proof-fails
 # The steps of each proof are kept, so that a failed proof can be read and redone from its miter.
@@ -96,4 +96,39 @@ $(MUTANT_PROOF_DIR)/m%/refuted: $(MUTANT_PROOF_DIR)/m%/induction.json tests/muta
 	  grep -h "failed assertion\|DONE" $(@D)/bmc.log > $@; cat $(@D)/src/mutant.txt $@; \
 	else \
 	  tail -3 $(@D)/bmc.log; echo "mutant $*: no counterexample"; exit 1; \
+	fi
+
+# MUTANT 93
+# Its miter is proved by k-induction of three cycles, which takes 30 to 40 minutes, so it stays out of the
+# sign-off list. The wrong variant 93s must give a counterexample with the same options and must not prove.
+MUTANT_PROOF_DEPTH_93 ?= 3
+
+.PHONY: mutant-proof-93 mutant-proof-93-fails
+
+mutant-proof-93: $(MUTANT_PROOF_DIR)/m93/proved
+	@echo "mutant proofs: 93 proved equal to the frozen RTL"
+
+mutant-proof-93-fails: $(MUTANT_PROOF_DIR)/m93s/refuted $(MUTANT_PROOF_DIR)/m93s/unproved
+	@echo "mutant proofs: 93s refuted and not proved, as it must be"
+
+$(MUTANT_PROOF_DIR)/m93s/induction.json: $(MUTANT_PROOF_DIR)/gold/cut.json $(MUTANT_PROOF_DIR)/m93s/cut.json \
+    tests/mutant_proofs/build_miter.py tests/mutant_proofs/mutant93.args
+	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/build_miter.py $(MUTANT_PROOF_DIR)/gold/cut.json \
+	  $(@D)/cut.json $@ --share @tests/mutant_proofs/mutant93.args
+
+$(MUTANT_PROOF_DIR)/m93/status $(MUTANT_PROOF_DIR)/m93s/status: $(MUTANT_PROOF_DIR)/%/status: \
+    $(MUTANT_PROOF_DIR)/%/induction.json tests/mutant_proofs/induction.sby
+	rm -rf $(@D)/induction
+	sed 's/^depth .*/depth $(MUTANT_PROOF_DEPTH_93)/' tests/mutant_proofs/induction.sby > $(@D)/induction.sby
+	cd $(@D) && status=0 && start=$$(date +%s) && timeout $(MUTANT_PROOF_SECONDS) sby -f induction.sby > induction.log 2>&1 \
+	  || status=$$?; echo "sby exit $$status after $$(( $$(date +%s) - start )) s" >> induction.log
+	grep -h "DONE\|sby exit" $(@D)/induction.log > $@
+
+$(MUTANT_PROOF_DIR)/m93s/unproved: $(MUTANT_PROOF_DIR)/m93s/status
+	@if grep -q "DONE (PASS" $<; then \
+	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "mutant 93s: proved, so the proof of 93 cannot be trusted"; exit 1; \
+	elif ! grep -q "DONE (FAIL\|DONE (UNKNOWN" $<; then \
+	  rm -f $@; cat $<; echo "mutant 93s: the proof did not run to its end"; exit 1; \
+	else \
+	  cp $< $@; cat $(@D)/src/mutant.txt $@; \
 	fi

@@ -129,11 +129,13 @@ release-2.0-rtl-equivalence-fails: $(R20_EQUIV_WORK)/revision_default/1_synth.v 
 # The 2.0 mutation check leaves 11, 20, 93, 99 and 102 (10 in place of 11 on the baseline, run r24). Mutants 20,
 # 99 and 102 are the 1.3 survivors 19, 99 and 102, made by the edits of 1.0's 17, 99 and 101, and are proved equal
 # to the 2.0 RTL by the 1.3 miter.
-# Mutant 3, the same edit of result_q as in 1.3, must be refuted. Mutant 93 stays unproved.
+# Mutant 3, the same edit of result_q as in 1.3, must be refuted. Mutant 93 is proved with scan_en and test_mode
+# held at 0, by rules of its own below.
 R20_PROOF_DIR := build/mut_proofs_2_0
 R20_PROOF_MUTANTS := 20:17 99:99 102:101
 R20_PROOF_KILLED := 3:3
-r20_proof_edit = $(word 2,$(subst :, ,$(filter $(1):%,$(R20_PROOF_MUTANTS) $(R20_PROOF_KILLED))))
+R20_PROOF_FUNCTIONAL := 93:93 93s:93s
+r20_proof_edit = $(word 2,$(subst :, ,$(filter $(1):%,$(R20_PROOF_MUTANTS) $(R20_PROOF_KILLED) $(R20_PROOF_FUNCTIONAL))))
 R20_PROOF_NUMBERS := $(foreach entry,$(R20_PROOF_MUTANTS),$(firstword $(subst :, ,$(entry))))
 R20_PROOF_KILLED_NUMBERS := $(foreach entry,$(R20_PROOF_KILLED),$(firstword $(subst :, ,$(entry))))
 
@@ -228,6 +230,57 @@ $(R20_PROOF_DIR)/m%/refuted: $(R20_PROOF_DIR)/m%/induction.json tests/mutant_pro
 	  grep -h "failed assertion\|DONE" $(@D)/bmc.log > $@; cat $(@D)/src/mutant.txt $@; \
 	else \
 	  tail -3 $(@D)/bmc.log; echo "2.0 mutant $*: no counterexample"; exit 1; \
+	fi
+
+# MUTANT 93
+# In RTL scan_en opens every clock gate, and the scan multiplexers come only with layout, so a cycle of scan_en
+# loads the gated registers with their functional D. In 2.0 the skid is gated, and such a cycle can mark a
+# stale beat final, after which 93 differs at out_data (run r34). In silicon the same cycle shifts the chains.
+# The miter therefore assumes scan_en and test_mode low in both designs, the functional mode in which the
+# sign-off's equivalence compares as well, and takes the 1.0 options of 93 unchanged otherwise. The proof
+# took 19 minutes in two runs, but its 1.0 twin varied between 30 and 40, so it is kept out of
+# release-2.0-mutant-proofs and sign-off does not run it.
+R20_PROOF_DEPTH_93 ?= 3
+
+.PHONY: release-2.0-mutant-proof-93 release-2.0-mutant-proof-93-fails
+
+release-2.0-mutant-proof-93: $(R20_PROOF_DIR)/m93/proved
+	@echo "2.0 mutant proofs: 93 proved equal to the 2.0 RTL with scan_en and test_mode at 0"
+
+release-2.0-mutant-proof-93-fails: $(R20_PROOF_DIR)/m93s/refuted $(R20_PROOF_DIR)/m93s/unproved \
+    $(R20_PROOF_DIR)/m93_scan_free/unproved
+	@echo "2.0 mutant proofs: 93s refuted and not proved, 93 not proved with scan_en free, as they must be"
+
+$(R20_PROOF_DIR)/m93/share.args $(R20_PROOF_DIR)/m93s/share.args: tests/mutant_proofs/mutant93.args
+	@mkdir -p $(@D)
+	cat $< > $@
+	printf '%s\n' --constant scan_en=0 --constant test_mode=0 >> $@
+
+# The same miter of 93 without the constraint must not prove. Its induction step fails within a minute on the
+# skid's final beat, with scan_en high in the cycle before.
+$(R20_PROOF_DIR)/m93_scan_free/induction.json: $(R20_PROOF_DIR)/gold/cut.json $(R20_PROOF_DIR)/m93/cut.json \
+    tests/mutant_proofs/build_miter.py tests/mutant_proofs/mutant93.args
+	@mkdir -p $(@D)/src
+	sed 's/$$/, scan_en and test_mode free/' $(R20_PROOF_DIR)/m93/src/mutant.txt > $(@D)/src/mutant.txt
+	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/build_miter.py $(R20_PROOF_DIR)/gold/cut.json \
+	  $(R20_PROOF_DIR)/m93/cut.json $@ --share @tests/mutant_proofs/mutant93.args
+
+$(R20_PROOF_DIR)/m93/status $(R20_PROOF_DIR)/m93s/status $(R20_PROOF_DIR)/m93_scan_free/status: \
+    $(R20_PROOF_DIR)/%/status: $(R20_PROOF_DIR)/%/induction.json tests/mutant_proofs/induction.sby
+	rm -rf $(@D)/induction
+	sed 's/^depth .*/depth $(R20_PROOF_DEPTH_93)/' tests/mutant_proofs/induction.sby > $(@D)/induction.sby
+	cd $(@D) && status=0 && start=$$(date +%s) && timeout $(MUTANT_PROOF_SECONDS) sby -f induction.sby > induction.log 2>&1 \
+	  || status=$$?; echo "sby exit $$status after $$(( $$(date +%s) - start )) s" >> induction.log
+	grep -h "DONE\|sby exit" $(@D)/induction.log > $@
+
+$(R20_PROOF_DIR)/m93s/unproved $(R20_PROOF_DIR)/m93_scan_free/unproved: $(R20_PROOF_DIR)/m%/unproved: \
+    $(R20_PROOF_DIR)/m%/status
+	@if grep -q "DONE (PASS" $<; then \
+	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "2.0 mutant $*: proved, so the proof of 93 cannot be trusted"; exit 1; \
+	elif ! grep -q "DONE (FAIL\|DONE (UNKNOWN" $<; then \
+	  rm -f $@; cat $<; echo "2.0 mutant $*: the proof did not run to its end"; exit 1; \
+	else \
+	  cp $< $@; cat $(@D)/src/mutant.txt $@; \
 	fi
 
 # REVISION MUTANT

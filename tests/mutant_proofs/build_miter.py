@@ -37,6 +37,8 @@ def main():
                              "over gold signals and monitors at each edge")
     parser.add_argument("--split", action="append", default=[],
                         help="NAME=WIDTH: a register cut into parts of WIDTH bits, NAME[HIGH:LOW], in both designs")
+    parser.add_argument("--constant", action="append", default=[],
+                        help="INPUT=VALUE: an input of both designs assumed to hold VALUE in every cycle")
     parser.add_argument("--share", action="store_true",
                         help="give both designs one copy of each register that is asserted equal, and assert "
                              "its next states equal instead")
@@ -211,26 +213,46 @@ def main():
 
     # EXPRESSIONS
     # Conditions, monitors and invariants are one-bit expressions of ~, &, | and parentheses over
-    # gold signals, NAME or NAME[BIT], and monitors.
+    # gold signals, NAME, NAME[BIT] or NAME[HIGH:LOW], and monitors. A comparison (==, !=, <, <=, >, >=)
+    # of two sums of vectors and unsigned constants is one bit as well. A sum keeps the width of its
+    # widest vector and wraps as the RTL does.
     monitors = {}
+    comparisons = {"==": "$eq", "!=": "$ne", "<": "$lt", "<=": "$le", ">": "$gt", ">=": "$ge"}
 
-    def gate(kind, inputs):
-        bit = fresh()
-        cells[f"expression/{len(cells)}${kind[1:]}"] = logic_cell(kind, inputs, bit)
-        return bit
+    def gate(kind, inputs, width=1):
+        bits = fresh(width)
+        cells[f"expression/{len(cells)}${kind[1:]}"] = logic_cell(kind, inputs, bits)
+        return bits
 
-    def term(text):
+    def vector(text):
         if text in monitors:
             return monitors[text]
-        match = re.fullmatch(r"(.+?)(?:\[(\d+)\])?", text)
+        match = re.fullmatch(r"(.+?)(?:\[(\d+)(?::(\d+))?\])?", text)
         bits = signal("gold", match.group(1))
-        bit = [bits[int(match.group(2))]] if match.group(2) else bits
+        if match.group(3):
+            return bits[int(match.group(3)):int(match.group(2)) + 1]
+        return [bits[int(match.group(2))]] if match.group(2) else bits
+
+    def term(text):
+        bit = vector(text)
         if len(bit) != 1:
             raise SystemExit(f"{text} is not one bit")
         return bit
 
+    def sized(value, width):
+        if isinstance(value, int):
+            return [str((value >> index) & 1) for index in range(width)]
+        return value + ["0"] * (width - len(value))
+
+    def arithmetic(kind, left, right):
+        widths = [len(value) for value in (left, right) if not isinstance(value, int)]
+        if not widths:
+            raise SystemExit("a sum needs a signal")
+        width = max(widths)
+        return gate(kind, [sized(left, width), sized(right, width)], width)
+
     def expression(text):
-        tokens = re.findall(r"[~&|()]|[^\s~&|()]+", text)
+        tokens = re.findall(r"==|!=|<=|>=|[~&|()<>+\-]|[^\s~&|()<>=!+\-]+", text)
         position = [0]
 
         def peek():
@@ -257,20 +279,56 @@ def main():
                 value = gate("$and", [value, single()])
             return value
 
-        def single():
+        def operand():
             token = take()
-            if token == "~":
+            return int(token) if token.isdigit() else vector(token)
+
+        def total():
+            value = operand()
+            while peek() in ("+", "-"):
+                kind = "$add" if take() == "+" else "$sub"
+                value = arithmetic(kind, value, operand())
+            return value
+
+        def single():
+            if peek() == "~":
+                take("~")
                 return gate("$not", [single()])
-            if token == "(":
+            if peek() == "(":
+                take("(")
                 value = either()
                 take(")")
                 return value
-            return term(token)
+            value = total()
+            if peek() in comparisons:
+                kind = comparisons[take()]
+                right = total()
+                width = max(len(side) for side in (value, right) if not isinstance(side, int))
+                return gate(kind, [sized(value, width), sized(right, width)])
+            if isinstance(value, int) or len(value) != 1:
+                raise SystemExit(f"'{text}' is not one bit")
+            return value
 
         value = either()
         if peek() is not None:
             raise SystemExit(f"cannot read '{text}'")
         return value
+
+    # CONSTANT INPUTS
+    # The input is held by an assumption at every step, the induction step included, and the miter is
+    # otherwise the one built without the option.
+    for rule in args.constant:
+        name, value = (part.strip() for part in rule.split("=", 1))
+        if name not in ports:
+            raise SystemExit(f"no input {name}")
+        bits = ports[name]["bits"]
+        held = fresh()
+        cells[f"constant/{name}$eq"] = logic_cell("$eq", [bits, sized(int(value, 0), len(bits))], held)
+        cells[f"constant/{name}$assume"] = {
+            "hide_name": 0, "type": "$assume", "parameters": {}, "attributes": {},
+            "port_directions": {"A": "input", "EN": "input"},
+            "connections": {"A": held, "EN": ["1"]},
+        }
 
     # MONITORS
     # A monitor records a fact of the frozen design's past, so that an invariant can name it.
@@ -370,7 +428,9 @@ def main():
     module = {"attributes": {"top": "00000000000000000000000000000001"}, "ports": ports, "cells": cells,
               "netnames": netnames}
     json.dump({"creator": "build_miter.py", "modules": {"miter": module}}, open(args.target, "w"))
-    print(f"{congruent} products taken from their twins, {len(assertions)} assertions: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
+    held = "".join(f", {rule.strip()} assumed" for rule in args.constant)
+    print(f"{congruent} products taken from their twins, {len(assertions)} assertions: "
+          + ", ".join(f"{count} {kind}" for kind, count in counts.items()) + held)
 
 
 if __name__ == "__main__":

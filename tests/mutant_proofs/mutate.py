@@ -46,7 +46,13 @@ MUTANTS = {
          "  if (sum_valid) begin",
          "  if (sum_valid_seen) begin"),
     ]),
-    # A mutant that the bench catches, to see the proof fail.
+    # Wrong inputs, to see the proofs fail: 93s, a variant of 93 with the slot term of the same write enable
+    # stuck at 1, so a slot 1 write of beat 3 also lands in slot 0, and 3, which the bench catches.
+    "93s": ("'input_slot == s' stuck at 1 in u_row_buffer.g_slot[0].g_beat[3].beat_write", [
+        ("rtl/psw_row_buffer.v",
+         "wire         beat_write = input_write & (input_slot == s) & (input_beat == b);",
+         "wire         beat_write = input_write & ((input_slot == s) | (s == 0 && b == 3)) & (input_beat == b);"),
+    ]),
     3: ("g_lane[0].u_lane.result_q[4] stuck at 0", LANE_INDEX + [
         ("rtl/psw_lane.v",
          "assign result = result_q;",
@@ -57,7 +63,7 @@ MUTANTS = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("number", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("number", choices=[str(number) for number in MUTANTS])
     parser.add_argument("out")
     parser.add_argument("--root", default=".")
     args = parser.parse_args()
@@ -67,7 +73,7 @@ def main():
     files = json.loads((root / "design.json").read_text())["files"]
     text = {name: (root / name).read_text() for name in files}
 
-    description, edits = MUTANTS[args.number]
+    description, edits = next(value for key, value in MUTANTS.items() if str(key) == args.number)
     for name, old, new in edits:
         count = text[name].count(old)
         if count != 1:
