@@ -115,3 +115,4 @@ include tests/release_2_0.mk
 include tests/power.mk
 include tests/port_timing.mk
 include tests/release_2_0_proof.mk
+include tests/mutant93_scan.mk
