@@ -104,6 +104,9 @@ step release-2.0-bench-fails-1.3 make release-2.0-bench-fails-1.3
 step release-2.0-rtl-equivalence make release-2.0-rtl-equivalence
 step release-2.0-rtl-equivalence-fails make release-2.0-rtl-equivalence-fails
 
+# RELEASE 2.0 MUTANT 93 WITH A SCAN_EN CYCLE
+step release-2.0-mutant-93-kill make release-2.0-mutant-93-kill release-2.0-mutant-93-kill-fails
+
 wait $function_1_1_job
 record function-1.1 $?
 wait $function_1_2_job
