@@ -55,6 +55,9 @@ r33    cfa4ebc   2.0 release bars on
 r34    5c15a2e   mutant 93, 1.0 proved
                  and 2.0 proved with
                  scan_en at 0
+r35    73eb6c6   mutant 93 of 2.0
+                 killed with a cycle
+                 of scan_en
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
@@ -72,7 +75,8 @@ r17_release_1_1_bars.rst, r18_eco_release_1_2.rst, r19_metal_rehearsal.rst, r20_
 r21_fix_release_1_3.rst, r22_release_1_3_signoff.rst, r23_power_1_3.rst,
 r24_release_2_0_baseline.rst, r25_recovery_steps.rst (r25 to r29),
 r30_release_2_0_closure.rst, r31_release_bars_rehearsal.rst,
-r32_release_2_0_signoff.rst, r33_release_2_0_bars.rst, r34_mutant_93.rst.
+r32_release_2_0_signoff.rst, r33_release_2_0_bars.rst, r34_mutant_93.rst,
+r35_mutant_93_scan.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
 for 1.0 (rows ``trogon_psw``) and by the same runs of
