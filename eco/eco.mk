@@ -91,7 +91,7 @@ release-1.1-clock-report: $(ECO_RESULTS)/6_final.odb
 # The 1.1 abstract must be the 1.0 one pin for pin. The comparison must fail on a copy with one pin moved.
 ECO_LEF := $(ECO_RESULTS)/views/$(DESIGN).lef
 
-release-1.1-handoff: $(ECO_RESULTS)/6_final.def
+release-1.1-handoff: $(ECO_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).lef
 	status=0; \
 	$(ECO_MAKE) views-readback || status=1; \
 	$(ECO_MAKE) slice-placement-check slice-placement-check-fails SLICES=build/slices_work_1_1 || status=1; \

@@ -94,7 +94,7 @@ release-1.3-own: $(REVISION_RESULTS)/6_final.def
 release-1.3-clock-report: $(REVISION_RESULTS)/6_final.odb
 	$(REVISION_MAKE) clock-report
 
-release-1.3-handoff: $(REVISION_RESULTS)/6_final.def
+release-1.3-handoff: $(REVISION_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).lef
 	status=0; \
 	$(REVISION_MAKE) views-readback VIEW_REFERENCES=eco/view_references.tcl || status=1; \
 	$(REVISION_MAKE) slice-placement-check slice-placement-check-fails SLICES=build/slices_work_1_3 || status=1; \
@@ -135,7 +135,8 @@ release-1.3-equivalence: $(REVISION_EQUIV_NETLIST) $(REVISION_SOURCE)/design_1_3
 .PHONY: signoff-1.3
 SIGNOFF_1_3_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff-1.3: release-1.3-views $(REVISION_SOURCE)/design_1_3.json
+# The frozen check compares with the routed 1.2 DEF.
+signoff-1.3: release-1.3-views $(REVISION_SOURCE)/design_1_3.json $(SPARE_RESULTS)/6_final.def
 	status=0; \
 	signoff run signoff/trogon_psw_1_3.toml -j 8 $(SIGNOFF_1_3_ARGS) || status=1; \
 	$(MAKE) release-1.3-own || status=1; \

@@ -97,7 +97,7 @@ release-1.2-own: $(SPARE_RESULTS)/6_final.def
 release-1.2-clock-report: $(SPARE_RESULTS)/6_final.odb
 	$(SPARE_MAKE) clock-report
 
-release-1.2-handoff: $(SPARE_RESULTS)/6_final.def
+release-1.2-handoff: $(SPARE_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).lef
 	status=0; \
 	$(SPARE_MAKE) views-readback VIEW_REFERENCES=eco/view_references.tcl || status=1; \
 	$(SPARE_MAKE) slice-placement-check slice-placement-check-fails SLICES=build/slices_work_1_2 || status=1; \
@@ -124,7 +124,8 @@ release-1.2-equivalence: $(SPARE_EQUIV_NETLIST) $(ECO_SOURCE)/design_1_1.json
 .PHONY: signoff-1.2
 SIGNOFF_1_2_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff-1.2: release-1.2-views $(SPARE_SOURCE)/design_1_2.json
+# The frozen check compares with the routed 1.1 DEF, which the 1.2 ECO itself does not need.
+signoff-1.2: release-1.2-views $(SPARE_SOURCE)/design_1_2.json $(ECO_RESULTS)/6_final.def
 	status=0; \
 	signoff run signoff/trogon_psw_1_2.toml -j 8 $(SIGNOFF_1_2_ARGS) || status=1; \
 	$(MAKE) release-1.2-own || status=1; \
