@@ -58,6 +58,8 @@ r34    5c15a2e   mutant 93, 1.0 proved
 r35    73eb6c6   mutant 93 of 2.0
                  killed with a cycle
                  of scan_en
+r36    89ca8ff   1.2, 1.3 OPEN (tool),  +35.6 (1.3)      0          +9.0                  0      52,665
+                 signed off alone
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
@@ -76,7 +78,7 @@ r21_fix_release_1_3.rst, r22_release_1_3_signoff.rst, r23_power_1_3.rst,
 r24_release_2_0_baseline.rst, r25_recovery_steps.rst (r25 to r29),
 r30_release_2_0_closure.rst, r31_release_bars_rehearsal.rst,
 r32_release_2_0_signoff.rst, r33_release_2_0_bars.rst, r34_mutant_93.rst,
-r35_mutant_93_scan.rst.
+r35_mutant_93_scan.rst, r36_tool_items_again.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
 for 1.0 (rows ``trogon_psw``) and by the same runs of
