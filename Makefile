@@ -111,6 +111,7 @@ include tests/spares.mk
 include eco/rehearsal.mk
 include eco/revision.mk
 include flow/release_2_0.mk
+include flow/release_2_1.mk
 include tests/release_2_0.mk
 include tests/power.mk
 include tests/port_timing.mk

@@ -3,8 +3,10 @@
 # model_2_0/ and the bench in tb/release_2_0/, all named by design_2_0.json. The bench reads its cases from
 # the folder that make release-1.1-source writes, as the 1.3 bench does. The 2.0 layout is the 1.0 flow with
 # the spare islands entering at a netlist stage of their own.
-R20_DESIGN := design_2_0.json
-R20_RESULTS := build/trogon_psw_2_0
+R20_TAG ?= 2_0
+R20_DESIGN := design_$(R20_TAG).json
+R20_RTL_DIR := rtl_$(R20_TAG)
+R20_RESULTS := build/trogon_psw_$(R20_TAG)
 R20_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R20_DESIGN)"))["files"]))' 2>/dev/null)
 
 ifeq ($(RESULTS_DIR),$(RELEASE_1_0))
@@ -94,8 +96,8 @@ R20_STAGE_FILES := 1_synth.v 2_1_floorplan.odb 2_floorplan.odb 2_floorplan.def 3
   6_5_route.odb 6_6_eco.odb 6_final.odb 6_final.def 6_final.v 6_final.gds
 R20_FINAL_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(R20_RESULTS) STAMPS=$(STAMPS) \
   $(foreach file,$(R20_STAGE_FILES),-o $(R20_RESULTS)/$(file))
-R20_OWN := build/own_checks_2_0
-R20_SPARES := SPARE_DB=$(R20_RESULTS)/6_final.odb SPARE_WORK=build/spares_work_2_0 SPARE_PAIRS="ring_clk clk"
+R20_OWN := build/own_checks_$(R20_TAG)
+R20_SPARES := SPARE_DB=$(R20_RESULTS)/6_final.odb SPARE_WORK=build/spares_work_$(R20_TAG) SPARE_PAIRS="ring_clk clk"
 
 .PHONY: release-2.0-views release-2.0-own release-2.0-spares release-2.0-clock-report release-2.0-handoff
 
@@ -126,7 +128,7 @@ release-2.0-clock-report: $(R20_RESULTS)/6_final.odb
 release-2.0-handoff: $(R20_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).lef
 	status=0; \
 	$(R20_FINAL_MAKE) views-readback || status=1; \
-	$(R20_FINAL_MAKE) slice-placement-check slice-placement-check-fails SLICES=build/slices_work_2_0 || status=1; \
+	$(R20_FINAL_MAKE) slice-placement-check slice-placement-check-fails SLICES=build/slices_work_$(R20_TAG) || status=1; \
 	python3 eco/compare_abstract.py $(RELEASE_1_0)/views/$(DESIGN).lef $(R20_RESULTS)/views/$(DESIGN).lef || status=1; \
 	exit $$status
 
@@ -137,7 +139,7 @@ R20_STAGE_NAMES := floorplan scan_swap pdn global_place_first scan_stitch global
   cts_repair global_route detail_route eco finish
 r20_empty :=
 R20_STAGE_SCRIPTS = $(subst $(r20_empty) $(r20_empty),|,$(strip $(R20_STAGE_NAMES)))
-R20_FINAL_GOALS = views clock-report views-readback slice-placement-check SLICES=build/slices_work_2_0 \
+R20_FINAL_GOALS = views clock-report views-readback slice-placement-check SLICES=build/slices_work_$(R20_TAG) \
   signoff-own OWN=$(R20_OWN) XPROP_RTL_FILES="$(R20_RTL_FILES)" PLACED_DEF=$(R20_RESULTS)/5_place.def \
   FLOORPLAN_DEF=$(R20_FRONT)/2_floorplan.def
 

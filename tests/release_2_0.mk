@@ -1,6 +1,6 @@
 include tools/equivalence.mk
 
-R20_TESTS := build/tests_2_0
+R20_TESTS := build/tests_$(R20_TAG)
 
 # BENCH COMPARISON
 # The 2.0 bench must have the settings, runs and case data of the 1.3 bench, and its files may differ from
@@ -131,7 +131,7 @@ release-2.0-rtl-equivalence-fails: $(R20_EQUIV_WORK)/revision_default/1_synth.v 
 # to the 2.0 RTL by the 1.3 miter.
 # Mutant 3, the same edit of result_q as in 1.3, must be refuted. Mutant 93 is proved with scan_en and test_mode
 # held at 0, by rules of its own below.
-R20_PROOF_DIR := build/mut_proofs_2_0
+R20_PROOF_DIR := build/mut_proofs_$(R20_TAG)
 R20_PROOF_MUTANTS := 20:17 99:99 102:101
 R20_PROOF_KILLED := 3:3
 R20_PROOF_FUNCTIONAL := 93:93 93s:93s
@@ -141,7 +141,7 @@ R20_PROOF_KILLED_NUMBERS := $(foreach entry,$(R20_PROOF_KILLED),$(firstword $(su
 
 # mutate.py edits files under rtl/, so the 2.0 RTL is copied there with a design.json of its own.
 R20_PROOF_SOURCE := $(R20_PROOF_DIR)/source
-R20_PROOF_RTL = $(patsubst rtl_2_0/%,rtl/%,$(filter-out $(addprefix rtl_2_0/,psw_ring_node.v psw_reset_sync.v \
+R20_PROOF_RTL = $(patsubst $(R20_RTL_DIR)/%,rtl/%,$(filter-out $(addprefix $(R20_RTL_DIR)/,psw_ring_node.v psw_reset_sync.v \
   psw_revision.v),$(R20_RTL_FILES)))
 
 # The boxes are read by the SystemVerilog reader itself, because it ignores the parameters of a box read before
@@ -176,7 +176,7 @@ $(R20_PROOF_SOURCE)/design.json: $(R20_DESIGN) $(R20_RTL_FILES)
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
 	cp $(R20_RTL_FILES) $(@D)/rtl/
-	sed 's|"rtl_2_0/|"rtl/|' $(R20_DESIGN) > $@
+	sed 's|"$(R20_RTL_DIR)/|"rtl/|' $(R20_DESIGN) > $@
 
 # 2.0 RTL AND MUTANTS
 $(R20_PROOF_DIR)/gold/cut.json: $(R20_PROOF_SOURCE)/design.json $(R20_PROOF_DIR)/boxes.v tests/mutant_proofs/cut_design.py
@@ -296,10 +296,10 @@ r20_revision_edit = sed 's/\(\.A (VALUE\[bit_index\] ? tie_high : \)tie_low)/\1(
 # $(1) folder of the mutated psw_revision.v
 r20_revision_equivalence = yosys -q -l $(1)/equivalence.log -p ' \
   read_slang --top psw_ring_node --ignore-timing --ignore-assertions $(R20_REVISION_DIR)/cells.v \
-    rtl_2_0/psw_synchronizer.v rtl_2_0/psw_revision.v rtl_2_0/psw_ring_node.v; \
+    $(R20_RTL_DIR)/psw_synchronizer.v $(R20_RTL_DIR)/psw_revision.v $(R20_RTL_DIR)/psw_ring_node.v; \
   proc; flatten; opt_clean; rename psw_ring_node gold; design -stash gold; \
   read_slang --top psw_ring_node --ignore-timing --ignore-assertions $(R20_REVISION_DIR)/cells.v \
-    rtl_2_0/psw_synchronizer.v $(1)/psw_revision.v rtl_2_0/psw_ring_node.v; \
+    $(R20_RTL_DIR)/psw_synchronizer.v $(1)/psw_revision.v $(R20_RTL_DIR)/psw_ring_node.v; \
   proc; flatten; opt_clean; rename psw_ring_node mutant; design -stash mutant; \
   design -copy-from gold -as gold gold; design -copy-from mutant -as mutant mutant; \
   equiv_make gold mutant equiv; hierarchy -top equiv; equiv_simple -seq 2; equiv_induct; equiv_status'
@@ -311,18 +311,18 @@ $(R20_REVISION_DIR)/cells.v: $(CELL_MODELS)
 	test $$(grep -c '^module' $@) -eq 3
 	test $$(grep -c '^[[:space:]]*buf (' $@) -eq 3
 
-$(R20_REVISION_DIR)/m11/psw_revision.v: rtl_2_0/psw_revision.v
+$(R20_REVISION_DIR)/m11/psw_revision.v: $(R20_RTL_DIR)/psw_revision.v
 	@mkdir -p $(@D)
 	$(call r20_revision_edit,0) $< > $@
 	! cmp -s $< $@
 
-$(R20_REVISION_DIR)/high/psw_revision.v: rtl_2_0/psw_revision.v
+$(R20_REVISION_DIR)/high/psw_revision.v: $(R20_RTL_DIR)/psw_revision.v
 	@mkdir -p $(@D)
 	$(call r20_revision_edit,1) $< > $@
 	! cmp -s $< $@
 
 $(R20_REVISION_DIR)/%/equivalence.log: $(R20_REVISION_DIR)/%/psw_revision.v $(R20_REVISION_DIR)/cells.v \
-    rtl_2_0/psw_ring_node.v rtl_2_0/psw_synchronizer.v
+    $(R20_RTL_DIR)/psw_ring_node.v $(R20_RTL_DIR)/psw_synchronizer.v
 	$(call r20_revision_equivalence,$(@D)) && status=0 || status=$$?; echo "yosys exit $$status" >> $@
 
 $(R20_REVISION_DIR)/m11/proved: $(R20_REVISION_DIR)/m11/equivalence.log
