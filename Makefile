@@ -63,23 +63,21 @@ include tests/own_checks.mk
 include tests/mutant_proofs.mk
 
 # SIGN-OFF
-# The whole sign-off run and the project's own scripts, from the routed layout and its views, with the proofs
-# of the mutation check's survivors, for release 1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1, the 1.3
-# metal-only fix on 1.2 and the 2.0 respin. The rehearsal of 1.2 keeps a target of its own (make signoff-rehearsal).
-# SIGNOFF_ARGS passes options to the run, such as --record after a change that moves the recorded figures.
-.PHONY: signoff
+# The release that ships is 2.1: make signoff lays out 2.0 and 2.1 and signs off 2.1 with its own scripts, its
+# proofs and its comparison with 2.0 (flow/release_2_1.mk). make signoff-1.0 and make signoff-2.0 sign off those
+# releases. The ECOs of 1.1 to 1.3 keep their rules in eco/ and are not part of the sign-off.
+# SIGNOFF_ARGS passes options to the 1.0 run, such as --record after a change that moves the recorded figures.
+.PHONY: signoff signoff-1.0
 SIGNOFF_ARGS ?=
 
-signoff: gds views release-1.1-views release-1.2-views release-1.3-views
+signoff: signoff-2.1
+
+signoff-1.0: gds views
 	status=0; \
 	signoff run signoff/trogon_psw.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) mutant-proofs mutant-proof-fails || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
-	$(MAKE) signoff-1.2 || status=1; \
-	$(MAKE) signoff-1.3 || status=1; \
-	$(MAKE) signoff-2.0 || status=1; \
 	exit $$status
 
 # CLOCK REPORT

@@ -124,12 +124,14 @@ release-2.0-own: $(R20_RESULTS)/6_final.def
 release-2.0-clock-report: $(R20_RESULTS)/6_final.odb
 	$(R20_FINAL_MAKE) clock-report
 
-# The abstract is compared pin for pin with 1.0's, which the 1.0 views give.
-release-2.0-handoff: $(R20_RESULTS)/6_final.def $(RELEASE_1_0)/views/$(DESIGN).lef
+# The abstract is compared pin for pin with an earlier release's, by default 1.0's, which the 1.0 views give.
+R20_ABSTRACT_REFERENCE ?= $(RELEASE_1_0)/views/$(DESIGN).lef
+
+release-2.0-handoff: $(R20_RESULTS)/6_final.def $(R20_ABSTRACT_REFERENCE)
 	status=0; \
 	$(R20_FINAL_MAKE) views-readback || status=1; \
 	$(R20_FINAL_MAKE) slice-placement-check slice-placement-check-fails SLICES=build/slices_work_$(R20_TAG) || status=1; \
-	python3 eco/compare_abstract.py $(RELEASE_1_0)/views/$(DESIGN).lef $(R20_RESULTS)/views/$(DESIGN).lef || status=1; \
+	python3 eco/compare_abstract.py $(R20_ABSTRACT_REFERENCE) $(R20_RESULTS)/views/$(DESIGN).lef || status=1; \
 	exit $$status
 
 # STAGES LEFT ALONE
