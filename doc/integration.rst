@@ -391,6 +391,8 @@ needs no tree for them.
 
 * At power-up both resets must be held low for at least 8 cycles of their
   own clock, with both clocks running.
+* Outside power-up, ``ring_rst_n`` must stay low for at least two
+  ``ring_clk`` cycles; a core reset may have any length.
 * A core reset keeps the correction macros, the ring registers and the
   sticky bits. It ends at ``clk`` edge X + 5 after the edge X at which
   ``rst_n`` is first sampled high (X + 6 if that sample was metastable),

@@ -95,9 +95,11 @@ Inverse-row stream
 After the block accepts a strobe it takes exactly 2,048 beats for the
 rebuild: tones 0 to 31 in order, for each tone rows 0 to 15 in line order, and
 four beats a row. Beats of inactive rows are taken and dropped. ``inv_ready``
-is low when no rebuild is running, after the rebuild's 2,048th beat, and
-while the next active row has no free row slot. The stream has no framing
-signal; the block counts beats.
+is low when no rebuild is running, after the rebuild's 2,048th beat, and,
+before the first beat of an active row, while no row slot is free. It rises
+within three cycles of the edge at which the strobe is accepted, and beats of
+inactive rows are never held back. The stream has no framing signal; the
+block counts beats.
 
 Correction writes
 -----------------
@@ -120,6 +122,9 @@ the pattern's four macros.
   two writes can be taken before it falls. Held writes reach the macros in the
   order in which they were taken, and writes to either pattern behind them
   wait. A rebuild with a full mask reads no pattern, so it holds no write.
+* ``corr_ready`` is high again within two cycles after the rebuild ends.
+* A write taken at the edge at which the rebuild's last output beat is taken
+  is not held.
 
 Subset command
 --------------
@@ -135,9 +140,9 @@ no.  condition                                        outcome
 2    a rebuild is running                             ignored, overrun
 3    no configuration copy yet, or enable is 0        ignored, mismatch
 4    ``cmd_mask`` is 0                                ignored, no flag; with
-                                                     ``flag_empty`` set
-                                                     (release 1.3), ignored,
-                                                     mismatch
+                                                      ``flag_empty`` set
+                                                      (release 1.3), ignored,
+                                                      mismatch
 5    ``cmd_mask`` is 0xFFFF                           rebuild starts
 6    pattern not valid, or its table ≠ ``cmd_mask``   ignored, mismatch
 7    otherwise                                        rebuild starts
@@ -150,8 +155,8 @@ fetched a fresh configuration copy (see `Configuration crossing`_). A rebuild
 runs from the edge at which its strobe is accepted to the edge at which its
 last output beat is taken. A strobe at that last edge is an overrun. When the
 last lines of the mask are inactive, the results can be ready before the
-rebuild's 2,048th input beat. The last output beat is then held until that
-beat has been taken, so a rebuild never ends with input beats still owed.
+rebuild's 2,048th input beat. The last output beat is then offered only after
+that beat has been taken, so a rebuild never ends with input beats still owed.
 
 The rebuild uses the mask and pattern latched at its strobe. Changes to the
 ring registers while it runs do not affect it.
@@ -203,10 +208,14 @@ op     name        what a slice does
 11     response    forwards the frame unchanged
 =====  ==========  ===================================================
 
+A read returns the register as sampled at the edge at which byte 2 arrives;
+bytes 2 and 3 come from that one sample.
+
 Each byte leaves on ``ring_out_*`` one ``ring_clk`` cycle after it arrives.
 A write takes effect at the edge at which byte 3 arrives. A frame cut short
 (``ring_in_valid`` low before byte 3) writes nothing. Its bytes have already
-been forwarded, and the next slice drops them too. A valid byte that is
+been forwarded with the same changes as in a whole frame, and the next slice
+drops them too. A valid byte that is
 neither in a frame nor its first byte (a fifth byte with no idle cycle before
 it, or any byte seen after a ring reset before the first idle cycle) is
 dropped and not forwarded. Reads have no side effect.
@@ -225,16 +234,19 @@ address  name       bits   reset    function
                                     and ignores writes in releases 1.0 to 1.2)
 0x01     SUBSET0    15:0   0        active mask that pattern 0 was computed for
 0x02     SUBSET1    15:0   0        active mask that pattern 1 was computed for
-0x03     STATUS     0      0        busy (read only)
+0x03     STATUS     0      none     busy (read only), follows the core, also
+                                    during and after a ring reset
                     1      0        overrun, sticky, write one to clear
                     2      0        mismatch, sticky, write one to clear
                     3      0        saturated, sticky, write one to clear
                                     (release 1.1; reads 0 in release 1.0)
 0x04     REVISION   15:8   none     major release number, 0x01 in release
-                                    1.3, 0x02 in release 2.0 (read only)
+                                    1.3, 0x02 in releases 2.0 and 2.1 (read
+                                    only)
                     7:0    none     minor release number, 0x03 in release 1.3,
-                                    0x00 in release 2.0 (read only; the
-                                    register reads 0 in releases 1.0 to 1.2)
+                                    0x00 in release 2.0, 0x01 in release 2.1
+                                    (read only; the register reads 0 in
+                                    releases 1.0 to 1.2)
 =======  =========  =====  =======  ============================================
 
 Unused bits read 0 and must be written 0, because a later release may give
@@ -337,13 +349,17 @@ Firmware must write 0 to CONTROL bits 15:3 on releases 1.0 to 1.2 and to bits
 15:4 on release 1.3. A controller that writes ones there turns the flag on in
 release 1.3.
 
-Release 2.0
-~~~~~~~~~~~
+Releases 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 keeps the function of release 1.3 at every port and register
 address. Only REVISION changes: it reads 0x0200, major number 2 and minor
 number 0. Firmware treats 2.0 as 1.3 in every other respect, CONTROL bit 3
 included.
+
+Release 2.1 reads REVISION 0x0201 and has the function of release 2.0,
+except that the rules of `Core reset`_ hold for a reset of any length.
+Release 2.0 keeps them only for a reset sampled low at three or more edges.
 
 Resets
 ------
@@ -351,7 +367,8 @@ Resets
 Both resets are asynchronous inputs and are synchronized in the domain they
 reset, assertion and release alike. Only the synchronizers see the pins. At
 power-up both resets must be held for at least 8 cycles of their own clock
-with both clocks running.
+with both clocks running. Outside power-up, ``ring_rst_n`` must stay low for
+at least two ``ring_clk`` cycles; a core reset may have any length.
 
 Core reset
 ~~~~~~~~~~
@@ -359,9 +376,10 @@ Core reset
 Let edge E be the first ``clk`` edge at which ``rst_n`` is sampled low (one
 edge later if the sample is metastable).
 
-* ``inv_ready``, ``corr_ready`` and ``out_valid`` are low from edge E + 2 to
-  the end of the reset. A transfer at edge E + 2 or earlier is a transfer. An
-  output beat that was offered and not taken by edge E + 2 is withdrawn.
+* ``inv_ready``, ``corr_ready`` and ``out_valid`` are low from edge E + 2
+  through edge X + 5 (X below). A transfer at edge E + 2 or earlier is a
+  transfer. An output beat that was offered and not taken by edge E + 2 is
+  withdrawn.
 * Every correction write taken by edge E + 2 is written into its macro,
   including writes held for the running rebuild.
 * At edge E + 5 the core's state is cleared: the rebuild is aborted, the row
@@ -373,13 +391,16 @@ edge later if the sample is metastable).
 * Let edge X be the first ``clk`` edge at which ``rst_n`` is sampled high.
   Strobes at edges X to X + 4 are still under condition 1 (ignored, no flag).
   The core leaves reset at edge X + 5 (X + 6 if the sample was metastable),
-  ``corr_ready`` and ``inv_ready`` can rise from then on, and a strobe is
+  ``corr_ready`` is high from edge X + 6 (X + 7 if metastable), and
+  ``inv_ready`` rises with the next accepted strobe. A strobe is then
   judged by condition 3 (ignored, mismatch) until a fresh configuration copy
   arrives, no later than 12 ``ring_clk`` cycles after the core leaves reset.
   When a fetch was in flight as the reset began, the ring's answer to it can
   arrive in the first cycles after release. That copy was taken after the
   reset began, so it is fresh. The neighbours restart their streams with the
   first beat of a rebuild.
+* If ``rst_n`` is sampled low again before edge X + 5, each reset follows
+  these rules on its own.
 
 Ring reset
 ~~~~~~~~~~
@@ -395,9 +416,12 @@ low.
   A strobe in those cycles may be judged on the old copy; the order is free.
   Events found while the ring is in reset are not recorded.
 * A running rebuild finishes with the mask and pattern latched at its strobe.
-* After release a slice takes a frame only after an idle cycle on
-  ``ring_in_valid``. The core then fetches a fresh copy, which holds the reset
-  values until the controller writes the registers.
+* Let edge Y be the first ``ring_clk`` edge at which ``ring_rst_n`` is
+  sampled high (one edge later if that sample is metastable). Bytes that
+  arrive before edge Y + 2 are dropped. A frame whose byte 0 arrives at
+  Y + 2 or later, after an idle cycle, is taken. The core then fetches a fresh
+  copy, which holds the reset values until the controller writes the
+  registers.
 
 Scan
 ----
