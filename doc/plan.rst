@@ -178,7 +178,8 @@ reset. A core reset that reached the handshake outputs asynchronously could
 pull ``corr_ready`` low close to the neighbour's capture edge, so the
 outputs are cleared by registers two edges after the reset is seen, and the
 rest of the core three edges later, after every write taken has reached its
-macro. All registers use synchronous reset or none, because ASAP7's scan
+macro. The outputs stay cleared until the core's own reset has fallen, so a
+reset seen at only one or two edges opens no port between the two. All registers use synchronous reset or none, because ASAP7's scan
 flip-flops have no asynchronous reset. In ``test_mode`` the reset
 synchronizers pass the pin through.
 
