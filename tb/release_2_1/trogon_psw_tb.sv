@@ -230,6 +230,7 @@ module trogon_psw_tb;
   bit shadow_written [2][TONES][PAIRS_PER_TONE];
   logic [74:0] correction_queue[$];
   int corrections_taken = 0;
+  longint correction_taken_edge = -1;
 
   function automatic logic [31:0] correction_entry(input logic pattern, input int tone, input int position);
     int pair = position / 2;
@@ -469,6 +470,7 @@ module trogon_psw_tb;
   logic held_last;
   bit last_take_inverse = 0;
   bit last_take_correction = 0;
+  bit inverse_restart = 0;
 
   int inverse_gap_percent = 0;
   int correction_gap_percent = 0;
@@ -578,6 +580,7 @@ module trogon_psw_tb;
     running_saturated = 0;
     expected_beats.delete();
     inverse_index = 0;
+    inverse_restart = 1;
     output_held = 0;
     hold_active = 0;
     hold_release_edge = clock_edge;
@@ -601,6 +604,7 @@ module trogon_psw_tb;
     shadow[pattern][corr_addr[9:5]][corr_addr[4:0]] = corr_data;
     shadow_written[pattern][corr_addr[9:5]][corr_addr[4:0]] = 1;
     corrections_taken++;
+    correction_taken_edge = clock_edge;
     void'(correction_queue.pop_front());
     if (hold_active) begin
       if (clock_edge >= hold_first_edge + 2)
@@ -682,7 +686,9 @@ module trogon_psw_tb;
     if (blocked) begin
       inv_valid = 0;
       inv_data = random_word();
-    end else if (!(inv_valid && !last_take_inverse)) begin
+    end else if (inverse_restart || !(inv_valid && !last_take_inverse)) begin
+      // After a core reset the beat on offer is replaced by the first beat of the set
+      inverse_restart = 0;
       if (inverse_burst > 0) begin
         inverse_burst--;
         inv_valid = 0;
@@ -755,6 +761,14 @@ module trogon_psw_tb;
     return 0;
   endfunction
 
+  function automatic string handshake_not_low();
+    string names = "";
+    if (inv_ready !== 1'b0) names = {names, " inv_ready"};
+    if (corr_ready !== 1'b0) names = {names, " corr_ready"};
+    if (out_valid !== 1'b0) names = {names, " out_valid"};
+    return names;
+  endfunction
+
   // CORE CHECKS EACH CYCLE
   // Inputs change and outputs are sampled at the falling edge, half a cycle from the rising edge
   // that transfers them, so the bench has no race with a netlist whose clock passes through buffers.
@@ -785,8 +799,8 @@ module trogon_psw_tb;
     forced_low = observed >= core_reset_edge + 2 && observed <= core_reset_until;
     withdraw_allowed = observed >= core_reset_edge && observed <= core_reset_until;
     if (forced_low && (inv_ready !== 1'b0 || corr_ready !== 1'b0 || out_valid !== 1'b0))
-      fail($sformatf("handshake output high after edge %0d of a core reset asserted at edge %0d",
-                     observed, core_reset_edge));
+      fail($sformatf("handshake output%s not low at edge E + %0d of the core reset from edge %0d",
+                     handshake_not_low(), clock_edge - core_reset_edge, core_reset_edge));
 
     if (judged && output_held && !withdraw_allowed && (out_valid !== 1'b1 || out_data !== held_data || out_last !== held_last))
       fail("output beat changed or withdrawn before its transfer");
@@ -821,7 +835,11 @@ module trogon_psw_tb;
       judge_strobe(clock_edge, when);
     if (take_output)
       accept_output(clock_edge, when);
-    if (take_inverse)
+    // A beat taken while the outputs must be low is already an error. The core's state is cleared in the
+    // reset, so the stream starts again from the first beat and later rebuilds are still compared.
+    if (take_inverse && forced_low)
+      inverse_restart = 1;
+    else if (take_inverse)
       accept_inverse(clock_edge);
     if (pending_start) begin
       pending_start = 0;
@@ -1238,7 +1256,9 @@ module trogon_psw_tb;
   task automatic core_reset_release();
     rst_n = 1;
     core_release_edge = clk_edges + 1;
-    core_reset_until = core_release_edge - 1;
+    // The handshake outputs stay low through edge X + 5, or through X alone when test_mode takes the reset
+    // straight from the pin.
+    core_reset_until = test_mode ? core_release_edge - 1 : core_release_edge + 4;
     core_pin_low = 0;
     core_copy_return = $realtime + 8.0 * clk_period + 12.0 * RING_PERIOD + RING_MARGIN;
   endtask
@@ -2848,6 +2868,93 @@ module trogon_psw_tb;
     end
   endtask
 
+  // SHORT CORE RESET
+  // Returns a quarter cycle after the rising edge, once clk_edges has counted it and before the falling edge
+  // drives the next inputs.
+  task automatic wait_clock_edge(input longint clock_edge);
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.25);
+    end while (clk_edges < clock_edge);
+  endtask
+
+  // rst_n sampled low at one or two edges while a rebuild on pattern 0 runs with an inverse beat on offer.
+  // A write to pattern 0 is offered from edge E + 3 and a strobe comes at E + 3 or E + 4. +short_case=N
+  // runs case N (0 to 3) alone.
+  task automatic run_short_reset();
+    logic [15:0] masks [2];
+    int only_case = -1;
+    void'($value$plusargs("short_case=%d", only_case));
+    masks[0] = random_mask(4, 13);
+    masks[1] = random_mask(4, 13);
+    set_stalls(0, 0, 0);
+    configure(3'b111, masks[0], masks[1]);
+    queue_corrections(0, masks[0]);
+    wait_corrections_done();
+    wait_events_settled();
+    clear_status();
+
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      int edges = 1 + iteration % 2;
+      int strobe_offset = 3 + iteration / 2;
+      int target = 100 + data_below(1500);
+      logic [15:0] strobe_mask = masks[0];
+      logic [74:0] update;
+      string name;
+      if (only_case >= 0 && iteration != only_case)
+        continue;
+
+      // Half of the strobes carry the table's mask and would start a rebuild, the others one line off
+      if (iteration == 1 || iteration == 2)
+        strobe_mask ^= 16'h0001 << data_below(LINES);
+      expect_strobe(masks[0], 0, AT_ONCE, STARTS);
+      while (running && (running_inverse_taken < target || inv_valid !== 1'b1))
+        @(posedge clk);
+      if (!running)
+        fail("bench: the rebuild ended before the short core reset");
+
+      core_reset_pulse(edges - 1);
+      if (edges == 1)
+        name = "short core reset of 1 edge";
+      else
+        name = "short core reset of 2 edges";
+      note($sformatf("%s from edge %0d after %0d inverse beats, strobe at E + %0d with mask %04h", name,
+                     core_reset_edge, running_inverse_taken, strobe_offset, strobe_mask));
+      if (core_release_edge != core_reset_edge + edges)
+        fail($sformatf("bench: %s released at edge E + %0d", name, core_release_edge - core_reset_edge));
+      strobe_mask_request = strobe_mask;
+      strobe_pattern_request = 0;
+      strobe_timing = AT_ONCE;
+      strobe_earliest = core_reset_edge + strobe_offset;
+      strobe_done = 0;
+      strobe_pending = 1;
+
+      // Write offered from E + 3
+      wait_clock_edge(core_reset_edge + 2);
+      queue_correction_updates(0, masks[0], 1);
+      update = correction_queue[0];
+      while (!strobe_done || correction_queue.size() != 0)
+        @(posedge clk);
+      if (strobe_edge != core_reset_edge + strobe_offset || strobe_outcome != QUIET)
+        fail($sformatf("bench: %s has its strobe at edge E + %0d judged%s", name, strobe_edge - core_reset_edge,
+                       outcome_name(strobe_outcome)));
+      if (correction_taken_edge != core_release_edge + 6)
+        fail($sformatf("%s: write offered from E + 3 taken at edge E + %0d, not X + 6 (E + %0d)", name,
+                       correction_taken_edge - core_reset_edge, core_release_edge + 6 - core_reset_edge));
+
+      // Strobe ignored with no flag
+      wait_configuration_settled();
+      wait_events_settled();
+      ring_read(STATUS);
+      check_status_clear(16'h0007, name);
+
+      // The next rebuild reads the pair written after the reset
+      rebuild(masks[0], 0);
+      note($sformatf("%s: tone %0d pair %0d written at edge X + 6 and read by rebuild %0d", name, update[73:69],
+                     update[68:64], rebuilds_completed));
+    end
+  endtask
+
   // CASES
   logic [23:0] case_command [0:1];
   logic [131:0] case_inverse [0:BEATS_PER_REBUILD];
@@ -2968,6 +3075,7 @@ module trogon_psw_tb;
       "cases": return 150_000;
       "saturation": return 200_000;
       "reset_strobe": return 100_000;
+      "short_reset": return 60_000;
       default: return 10_000;
     endcase
   endfunction
@@ -2998,12 +3106,14 @@ module trogon_psw_tb;
       "core_reset": begin
         run_core_reset();
         run_reset_strobe();
+        run_short_reset();
       end
       "ring_reset": run_ring_reset();
       "status": run_status();
       "cases": run_cases();
       "saturation": run_saturation();
       "reset_strobe": run_reset_strobe();
+      "short_reset": run_short_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
