@@ -42,21 +42,29 @@ def read_changes(path):
     return changes
 
 
-# A changed line must name REVISION and the value of its own side.
+# A changed line must name REVISION and the value of its own side. With --more-changes other lines may change
+# as well, but a removed line with the old value and an added line with the new one must be among them.
 def revision_spellings(value):
     major, minor = int(value[:2], 16), int(value[2:], 16)
     return (f"16'h{value}", f"0x{value}", f"major {major}, minor {minor}")
 
 
-def changed_line_problems(changes, old_value, new_value):
+def changed_line_problems(changes, old_value, new_value, more_changes=False):
     problems = []
+    revision_lines = {"-": 0, "+": 0}
     for name, lines in changes.items():
         for line in lines:
             if line.startswith("@@"):
                 continue
             value = old_value if line.startswith("-") else new_value
-            if "REVISION" not in line or not any(spelling in line for spelling in revision_spellings(value)):
+            if "REVISION" in line and any(spelling in line for spelling in revision_spellings(value)):
+                revision_lines[line[0]] += 1
+            elif not more_changes:
                 problems.append(f"{name}: the allowed change '{line.strip()}' does not hold REVISION {value}")
+    if more_changes:
+        for side, kind, value in (("-", "removed", old_value), ("+", "added", new_value)):
+            if not revision_lines[side]:
+                problems.append(f"no {kind} line holds REVISION {value}")
     return problems
 
 
@@ -72,6 +80,8 @@ def main():
     parser.add_argument("--changes", required=True, help="unified diff of the bench lines allowed to differ")
     parser.add_argument("--revisions", nargs=2, metavar=("OLD", "NEW"), required=True,
                         help="REVISION of the reference and of the design, four hex digits")
+    parser.add_argument("--more-changes", action="store_true",
+                        help="allow changed lines that do not hold REVISION, besides the REVISION lines")
     arguments = parser.parse_args()
     for value in arguments.revisions:
         if len(value) != 4 or any(digit not in "0123456789abcdefABCDEF" for digit in value):
@@ -95,7 +105,7 @@ def main():
         changes = None
     if changes is not None:
         old_value, new_value = (value.lower() for value in arguments.revisions)
-        for problem in changed_line_problems(changes, old_value, new_value):
+        for problem in changed_line_problems(changes, old_value, new_value, arguments.more_changes):
             report(False, "changes", problem)
     if bench is None or reference is None or changes is None:
         print(f"FAIL bench: {arguments.design} cannot be compared with {arguments.reference}")
