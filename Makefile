@@ -113,6 +113,7 @@ include eco/revision.mk
 include flow/release_2_0.mk
 include flow/release_2_1.mk
 include tests/release_2_0.mk
+include tests/release_2_1.mk
 include tests/power.mk
 include tests/port_timing.mk
 include tests/release_2_0_proof.mk
