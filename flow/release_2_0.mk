@@ -4,9 +4,12 @@
 # the folder that make release-1.1-source writes, as the 1.3 bench does. The 2.0 layout is the 1.0 flow with
 # the spare islands entering at a netlist stage of their own.
 R20_TAG ?= 2_0
+R20_RELEASE := $(subst _,.,$(R20_TAG))
 R20_DESIGN := design_$(R20_TAG).json
 R20_RTL_DIR := rtl_$(R20_TAG)
 R20_RESULTS := build/trogon_psw_$(R20_TAG)
+# The island table of 2.0 is flow/spare_islands.txt, and a later release's carries its tag.
+R20_SPARE_ISLANDS := flow/spare_islands$(if $(filter-out 2_0,$(R20_TAG)),_$(R20_TAG)).txt
 R20_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R20_DESIGN)"))["files"]))' 2>/dev/null)
 
 ifeq ($(RESULTS_DIR),$(RELEASE_1_0))
@@ -25,8 +28,8 @@ $(R20_RESULTS)/synth/1_synth.v: $(call stamp,$(R20_RTL_FILES) tools/synth.tcl to
 # The spare islands enter the synthesized netlist as cells of their own, each flip-flop on the clock that the
 # table gives its island. This netlist is the synthesized netlist of sign-off, so equivalence meets every
 # spare in both designs.
-$(R20_RESULTS)/1_synth.v: $(call stamp,$(R20_RESULTS)/synth/1_synth.v flow/spare_netlist.py flow/spare_islands.txt)
-	python3 flow/spare_netlist.py $(R20_RESULTS)/synth/1_synth.v flow/spare_islands.txt -o $@.tmp \
+$(R20_RESULTS)/1_synth.v: $(call stamp,$(R20_RESULTS)/synth/1_synth.v flow/spare_netlist.py $(R20_SPARE_ISLANDS))
+	python3 flow/spare_netlist.py $(R20_RESULTS)/synth/1_synth.v $(R20_SPARE_ISLANDS) -o $@.tmp \
 	  | tee $(R20_RESULTS)/synth/logs/spare_netlist.log
 	mv $@.tmp $@
 
@@ -53,10 +56,10 @@ $(eval $(call r20_stage,$(R20_FRONT),$(R20_FRONT)/3_pdn.odb,flow/pdn.tcl,$(R20_F
 
 # SPARE PLACEMENT
 # Each island's cells are placed at its point and fixed, before any other cell is placed.
-$(R20_RESULTS)/3_pdn.odb: $(call stamp,$(R20_FRONT)/3_pdn.odb flow/spare_place.tcl flow/spare_islands.txt \
+$(R20_RESULTS)/3_pdn.odb: $(call stamp,$(R20_FRONT)/3_pdn.odb flow/spare_place.tcl $(R20_SPARE_ISLANDS) \
     $(LAYOUT_COMMON))
 	@mkdir -p $(R20_RESULTS)/logs $(R20_RESULTS)/reports
-	RESULTS_DIR=$(R20_RESULTS) SPARE_FRONT=$(R20_FRONT)/3_pdn.odb SPARE_ISLANDS=flow/spare_islands.txt \
+	RESULTS_DIR=$(R20_RESULTS) SPARE_FRONT=$(R20_FRONT)/3_pdn.odb SPARE_ISLANDS=$(R20_SPARE_ISLANDS) \
 	  $(call run_layout,flow/spare_place.tcl) 2>&1 | tee $(R20_RESULTS)/logs/3_spares.log
 
 # PLACEMENT TO GDS

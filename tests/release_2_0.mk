@@ -132,6 +132,7 @@ release-2.0-rtl-equivalence-fails: $(R20_EQUIV_WORK)/revision_default/1_synth.v 
 # Mutant 3, the same edit of result_q as in 1.3, must be refuted. Mutant 93 is proved with scan_en and test_mode
 # held at 0, by rules of its own below.
 R20_PROOF_DIR := build/mut_proofs_$(R20_TAG)
+R20_REVISION_MUTANT ?= 11
 R20_PROOF_MUTANTS := 20:17 99:99 102:101
 R20_PROOF_KILLED := 3:3
 R20_PROOF_FUNCTIONAL := 93:93 93s:93s
@@ -156,11 +157,11 @@ r20_proof_read = yosys -q -l $(2).log -p 'read_slang --top trogon_psw --ignore-t
 
 release-2.0-mutant-proofs: $(foreach number,$(R20_PROOF_NUMBERS),$(R20_PROOF_DIR)/m$(number)/proved) \
     $(R20_PROOF_DIR)/revision/m11/proved
-	@echo "2.0 mutant proofs: $(R20_PROOF_NUMBERS) proved equal to the 2.0 RTL, 11 proved equal in the ring node"
+	@echo "$(R20_RELEASE) mutant proofs: $(R20_PROOF_NUMBERS) proved equal to the $(R20_RELEASE) RTL, $(R20_REVISION_MUTANT) proved equal in the ring node"
 
 release-2.0-mutant-proof-fails: $(foreach number,$(R20_PROOF_KILLED_NUMBERS),$(R20_PROOF_DIR)/m$(number)/refuted) \
     $(R20_PROOF_DIR)/revision/high/unproved
-	@echo "2.0 mutant proofs: $(R20_PROOF_KILLED_NUMBERS) refuted and tie_low stuck at 1 not proved, as they must be"
+	@echo "$(R20_RELEASE) mutant proofs: $(R20_PROOF_KILLED_NUMBERS) refuted and tie_low stuck at 1 not proved, as they must be"
 
 # BOXES AND SOURCE
 $(R20_PROOF_DIR)/boxes.v: tests/mutant_proofs/boxes.v
@@ -187,7 +188,7 @@ $(R20_PROOF_DIR)/gold/cut.json: $(R20_PROOF_SOURCE)/design.json $(R20_PROOF_DIR)
 $(R20_PROOF_DIR)/m%/src/mutant.txt: $(R20_PROOF_SOURCE)/design.json tests/mutant_proofs/mutate.py
 	rm -rf $(@D)
 	$(MUTANT_PROOF_PYTHON) tests/mutant_proofs/mutate.py $(call r20_proof_edit,$*) $(@D) --root $(R20_PROOF_SOURCE)
-	sed -i 's/^/2.0 mutant $* is /' $@
+	sed -i 's/^/$(R20_RELEASE) mutant $* is /' $@
 
 $(R20_PROOF_DIR)/m%/cut.json: $(R20_PROOF_DIR)/m%/src/mutant.txt $(R20_PROOF_DIR)/boxes.v tests/mutant_proofs/cut_design.py
 	$(call r20_proof_read,$(@D)/src/,$(@D)/read)
@@ -217,7 +218,7 @@ $(R20_PROOF_DIR)/m%/proved: $(R20_PROOF_DIR)/m%/status
 	@if grep -q "DONE (PASS" $<; then \
 	  cp $< $@; cat $(@D)/src/mutant.txt $@; \
 	else \
-	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "2.0 mutant $*: not proved"; exit 1; \
+	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "$(R20_RELEASE) mutant $*: not proved"; exit 1; \
 	fi
 
 $(R20_PROOF_DIR)/m%/refuted: $(R20_PROOF_DIR)/m%/induction.json tests/mutant_proofs/induction.sby
@@ -229,7 +230,7 @@ $(R20_PROOF_DIR)/m%/refuted: $(R20_PROOF_DIR)/m%/induction.json tests/mutant_pro
 	@if grep -q "DONE (FAIL" $(@D)/bmc.log; then \
 	  grep -h "failed assertion\|DONE" $(@D)/bmc.log > $@; cat $(@D)/src/mutant.txt $@; \
 	else \
-	  tail -3 $(@D)/bmc.log; echo "2.0 mutant $*: no counterexample"; exit 1; \
+	  tail -3 $(@D)/bmc.log; echo "$(R20_RELEASE) mutant $*: no counterexample"; exit 1; \
 	fi
 
 # MUTANT 93
@@ -245,11 +246,11 @@ R20_PROOF_DEPTH_93 ?= 3
 .PHONY: release-2.0-mutant-proof-93 release-2.0-mutant-proof-93-fails
 
 release-2.0-mutant-proof-93: $(R20_PROOF_DIR)/m93/proved
-	@echo "2.0 mutant proofs: 93 proved equal to the 2.0 RTL with scan_en and test_mode at 0"
+	@echo "$(R20_RELEASE) mutant proofs: 93 proved equal to the $(R20_RELEASE) RTL with scan_en and test_mode at 0"
 
 release-2.0-mutant-proof-93-fails: $(R20_PROOF_DIR)/m93s/refuted $(R20_PROOF_DIR)/m93s/unproved \
     $(R20_PROOF_DIR)/m93_scan_free/unproved
-	@echo "2.0 mutant proofs: 93s refuted and not proved, 93 not proved with scan_en free, as they must be"
+	@echo "$(R20_RELEASE) mutant proofs: 93s refuted and not proved, 93 not proved with scan_en free, as they must be"
 
 $(R20_PROOF_DIR)/m93/share.args $(R20_PROOF_DIR)/m93s/share.args: tests/mutant_proofs/mutant93.args
 	@mkdir -p $(@D)
@@ -276,9 +277,9 @@ $(R20_PROOF_DIR)/m93/status $(R20_PROOF_DIR)/m93s/status $(R20_PROOF_DIR)/m93_sc
 $(R20_PROOF_DIR)/m93s/unproved $(R20_PROOF_DIR)/m93_scan_free/unproved: $(R20_PROOF_DIR)/m%/unproved: \
     $(R20_PROOF_DIR)/m%/status
 	@if grep -q "DONE (PASS" $<; then \
-	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "2.0 mutant $*: proved, so the proof of 93 cannot be trusted"; exit 1; \
+	  rm -f $@; cat $(@D)/src/mutant.txt $<; echo "$(R20_RELEASE) mutant $*: proved, so the proof of 93 cannot be trusted"; exit 1; \
 	elif ! grep -q "DONE (FAIL\|DONE (UNKNOWN" $<; then \
-	  rm -f $@; cat $<; echo "2.0 mutant $*: the proof did not run to its end"; exit 1; \
+	  rm -f $@; cat $<; echo "$(R20_RELEASE) mutant $*: the proof did not run to its end"; exit 1; \
 	else \
 	  cp $< $@; cat $(@D)/src/mutant.txt $@; \
 	fi
@@ -328,9 +329,9 @@ $(R20_REVISION_DIR)/%/equivalence.log: $(R20_REVISION_DIR)/%/psw_revision.v $(R2
 $(R20_REVISION_DIR)/m11/proved: $(R20_REVISION_DIR)/m11/equivalence.log
 	@grep -h "^Found .* \$$equiv cells in equiv\|Of those cells\|yosys exit" $< | tee $@.tmp
 	@if grep -q "yosys exit 0" $< && grep -q "Of those cells [1-9][0-9]* are proven and 0 are unproven" $<; then \
-	  mv $@.tmp $@; echo "2.0 mutant 10: u_ring_node equal to the 2.0 ring node at every output"; \
+	  mv $@.tmp $@; echo "$(R20_RELEASE) mutant $(R20_REVISION_MUTANT): u_ring_node equal to the $(R20_RELEASE) ring node at every output"; \
 	else \
-	  rm -f $@.tmp $@; echo "2.0 mutant 10: not proved"; exit 1; \
+	  rm -f $@.tmp $@; echo "$(R20_RELEASE) mutant $(R20_REVISION_MUTANT): not proved"; exit 1; \
 	fi
 
 $(R20_REVISION_DIR)/high/unproved: $(R20_REVISION_DIR)/high/equivalence.log
