@@ -3,6 +3,11 @@ set checkpoint $env(RESULTS_DIR)/5_place.odb
 source flow/load.tcl
 source flow/lane_columns.tcl
 
+# A release whose island table moves spare flip-flops off the clocks of the 2.0 table does it first.
+if {[info exists env(SPARE_CLOCK_TABLE)]} {
+  source flow/spare_clocks.tcl
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]

@@ -8,8 +8,14 @@ R20_RELEASE := $(subst _,.,$(R20_TAG))
 R20_DESIGN := design_$(R20_TAG).json
 R20_RTL_DIR := rtl_$(R20_TAG)
 R20_RESULTS := build/trogon_psw_$(R20_TAG)
-# The island table of 2.0 is flow/spare_islands.txt, and a later release's carries its tag.
+# The island table of 2.0 is flow/spare_islands.txt, and a later release's carries its tag. Every 2.x layout
+# is placed with the spares on the clocks of the 2.0 table, and the clock tree stage moves those that the
+# release's table puts elsewhere (flow/spare_clocks.tcl).
 R20_SPARE_ISLANDS := flow/spare_islands$(if $(filter-out 2_0,$(R20_TAG)),_$(R20_TAG)).txt
+R20_PLACE_ISLANDS := flow/spare_islands.txt
+ifneq ($(R20_SPARE_ISLANDS),$(R20_PLACE_ISLANDS))
+export SPARE_CLOCK_TABLE := $(R20_SPARE_ISLANDS)
+endif
 R20_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R20_DESIGN)"))["files"]))' 2>/dev/null)
 
 ifeq ($(RESULTS_DIR),$(RELEASE_1_0))
@@ -45,9 +51,11 @@ $(2) &: $$(call stamp,$(4) $(3) $$(LAYOUT_COMMON))
 	RESULTS_DIR=$(1) $$(call run_layout,$(3)) 2>&1 | tee $(1)/logs/$(5).log
 endef
 
-$(R20_FRONT)/1_synth.v: $(call stamp,$(R20_RESULTS)/1_synth.v)
+$(R20_FRONT)/1_synth.v: $(call stamp,$(R20_RESULTS)/synth/1_synth.v flow/spare_netlist.py $(R20_PLACE_ISLANDS))
 	@mkdir -p $(R20_FRONT)/logs
-	cp $(R20_RESULTS)/1_synth.v $@
+	python3 flow/spare_netlist.py $(R20_RESULTS)/synth/1_synth.v $(R20_PLACE_ISLANDS) -o $@.tmp \
+	  | tee $(R20_FRONT)/logs/spare_netlist.log
+	mv $@.tmp $@
 
 $(eval $(call r20_stage,$(R20_FRONT),$(R20_FRONT)/2_1_floorplan.odb,flow/floorplan.tcl,$(R20_FRONT)/1_synth.v,2_1_floorplan))
 $(eval $(call r20_stage,$(R20_FRONT),$(R20_FRONT)/2_floorplan.odb $(R20_FRONT)/2_floorplan.def,flow/scan_swap.tcl,\
@@ -56,10 +64,10 @@ $(eval $(call r20_stage,$(R20_FRONT),$(R20_FRONT)/3_pdn.odb,flow/pdn.tcl,$(R20_F
 
 # SPARE PLACEMENT
 # Each island's cells are placed at its point and fixed, before any other cell is placed.
-$(R20_RESULTS)/3_pdn.odb: $(call stamp,$(R20_FRONT)/3_pdn.odb flow/spare_place.tcl $(R20_SPARE_ISLANDS) \
+$(R20_RESULTS)/3_pdn.odb: $(call stamp,$(R20_FRONT)/3_pdn.odb flow/spare_place.tcl $(R20_PLACE_ISLANDS) \
     $(LAYOUT_COMMON))
 	@mkdir -p $(R20_RESULTS)/logs $(R20_RESULTS)/reports
-	RESULTS_DIR=$(R20_RESULTS) SPARE_FRONT=$(R20_FRONT)/3_pdn.odb SPARE_ISLANDS=$(R20_SPARE_ISLANDS) \
+	RESULTS_DIR=$(R20_RESULTS) SPARE_FRONT=$(R20_FRONT)/3_pdn.odb SPARE_ISLANDS=$(R20_PLACE_ISLANDS) \
 	  $(call run_layout,flow/spare_place.tcl) 2>&1 | tee $(R20_RESULTS)/logs/3_spares.log
 
 # PLACEMENT TO GDS
@@ -71,7 +79,8 @@ $(eval $(call r20_stage,$(R20_RESULTS),$(addprefix $(R20_RESULTS)/4_gpl.,odb def
   $(R20_RESULTS)/4_2_scan.odb $(R20_LATE),4_gpl))
 $(eval $(call r20_stage,$(R20_RESULTS),$(addprefix $(R20_RESULTS)/5_place.,odb def v),flow/place.tcl,\
   $(R20_RESULTS)/4_gpl.odb $(R20_LATE),5_place))
-$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_1_cts.odb,flow/cts_2_0.tcl,$(R20_RESULTS)/5_place.odb flow/lane_columns.tcl,6_1_cts))
+$(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_1_cts.odb,flow/cts_2_0.tcl,$(R20_RESULTS)/5_place.odb flow/lane_columns.tcl \
+  flow/spare_clocks.tcl $(R20_SPARE_ISLANDS),6_1_cts))
 $(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_2_scan.odb,flow/scan_reorder.tcl,\
   $(R20_RESULTS)/6_1_cts.odb flow/lane_columns.tcl,6_2_scan))
 $(eval $(call r20_stage,$(R20_RESULTS),$(R20_RESULTS)/6_3_repair.odb,flow/cts_repair_2_0.tcl,$(R20_RESULTS)/6_2_scan.odb $(R20_REPORTED),6_3_repair))
