@@ -117,3 +117,4 @@ include tests/power.mk
 include tests/port_timing.mk
 include tests/release_2_0_proof.mk
 include tests/mutant93_scan.mk
+include tests/ci.mk

@@ -2,7 +2,7 @@
 # Two makes of the layout or sign-off rules on one build folder race on the same databases, which once spoiled
 # a layout. The top make of such a goal takes the folder's lock and holds it until it ends, and a second one is
 # refused before it builds anything. Sub-makes run under the lock of their top make.
-GUARDED_GOALS := synth floorplan place cts route eco final gds ci-flow views signoff signoff-% release-%-layout \
+GUARDED_GOALS := synth floorplan place cts route eco final gds ci-flow release-%-ci-flow views signoff signoff-% release-%-layout \
   release-%-views release-%-own release-%-handoff release-%-spares build-guard-hold build/%.odb build/%.gds \
   build/%.def build/%.v
 BUILD_LOCK := build/.make.lock
