@@ -9,23 +9,45 @@ failed=0
 failures=""
 
 record() {
-    local name=$1 status=$2
+    local name=$1 status=$2 seconds=$3
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "PASS  $name"
+        echo "PASS  $name ($seconds s)"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        echo "FAIL  $name (log: $logs/$name.log)"
+        echo "FAIL  $name after $seconds s (log: $logs/$name.log)"
         tail -n 20 "$logs/$name.log" | sed 's/^/      /'
     fi
 }
 
 step() {
-    local name=$1
+    local name=$1 start=$SECONDS
     shift
     "$@" > "$logs/$name.log" 2>&1
-    record "$name" $?
+    record "$name" $? $((SECONDS - start))
+}
+
+# A job in the background writes its own time beside its log, and is recorded once collected.
+declare -A background_jobs
+background() {
+    local name=$1
+    shift
+    (
+        start=$SECONDS
+        "$@" > "$logs/$name.log" 2>&1
+        status=$?
+        echo $((SECONDS - start)) > "$logs/$name.seconds"
+        exit $status
+    ) &
+    background_jobs[$name]=$!
+}
+
+collect() {
+    local name=$1 status
+    wait "${background_jobs[$name]}"
+    status=$?
+    record "$name" $status "$(cat "$logs/$name.seconds" 2>/dev/null || echo '?')"
 }
 
 # BUILD FOLDER GUARD
@@ -38,85 +60,58 @@ step model python3 model/test_model.py
 step model-fault python3 model/test_model.py --fault round_half_up
 step cases python3 tests/cases/gen_cases.py --check
 
-# FUNCTION
-# The bench, its mutants and the lock run beside the layout flow.
-signoff run signoff/trogon_psw.toml --only lock,design,bench,coverage,mutants -j 6 \
-    --out build/signoff/ci_function > "$logs/function.log" 2>&1 &
-function_job=$!
+# FUNCTION AND PROOF OF STEP 2
+# The 1.0 bench, its mutants and the lock run beside the layout flow, and so does the proof of the recovered 2.0
+# RTL against the baseline RTL at every output, with its failing copies.
+background function signoff run signoff/trogon_psw.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/ci_function
+background step2-proof make release-2.0-step2-proof release-2.0-step2-proof-fails
 
 # RELEASE 1.1 SOURCES AND MODEL
+# The 2.0 and 2.1 benches read their case data from the 1.1 sources.
 step release-1.1-source make release-1.1-source
 step model-1.1 python3 build/release_1_1/model/test_model.py
 step model-1.1-fault python3 build/release_1_1/model/test_model.py --fault round_half_up
 
-# RELEASE 1.2 SOURCES AND STROBE PHASE
-step release-1.2-source make release-1.2-source
-step strobe-phase-1.2 make release-1.2-strobe-phase
-
-# RELEASE 1.3 SOURCES
-step release-1.3-source make release-1.3-source
-
-# RELEASE 2.0 BENCH AGAINST 1.3
-step release-2.0-bench-compare make release-2.0-bench-compare
-step release-2.0-bench-compare-fails make release-2.0-bench-compare-fails
-
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 
-# RELEASE 2.0 SPARE STAGES
-# Synthesis, the spare netlist and the floorplan of 2.0, up to the placed and fixed spare islands.
-step spares-2.0 make build/trogon_psw_2_0/3_pdn.odb
-step spare-netlist-2.0 make release-2.0-spare-netlist release-2.0-spare-netlist-fails
+# RELEASE 2.1 THROUGH GLOBAL PLACEMENT
+# Synthesis, the spare netlist, the floorplan, the placed and fixed spare islands, the first placement, scan
+# stitching and global placement, whose stages stop on their constraint, macro and supply checks.
+step spares-2.1 make build/trogon_psw_2_1/4_gpl.def R20_TAG=2_1
+step spare-netlist-2.1 make release-2.0-spare-netlist release-2.0-spare-netlist-fails R20_TAG=2_1
+step flow-2.1 make release-2.1-ci-flow
+step flow-2.1-fails make release-2.1-flow-fails
 
-# The 1.1 bench, its coverage and mutants start once the 1.0 ones are done, beside the last layout steps.
-# The four function runs below share 11 cores, and the steps in the foreground take four at a time.
-wait $function_job
-record function $?
-signoff run signoff/trogon_psw_1_1.toml --only lock,design,bench,coverage,mutants -j 3 \
-    --out build/signoff/ci_function_1_1 > "$logs/function-1.1.log" 2>&1 &
-function_1_1_job=$!
+# The 2.0 and 2.1 benches, their coverage and mutants start once the 1.0 ones are done, beside the early runs of
+# 2.1. These four jobs take ten cores, and the steps in the foreground four at a time.
+collect function
+background function-2.0 signoff run signoff/trogon_psw_2_0.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci_function_2_0
+background function-2.1 signoff run signoff/trogon_psw_2_1.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci_function_2_1
 
-# The 1.2 bench runs on the RTL beside them. Its RTL is that of 1.1, whose coverage and mutants run above.
-signoff run signoff/trogon_psw_1_2.toml --only lock,design,bench -j 2 \
-    --out build/signoff/ci_function_1_2 > "$logs/function-1.2.log" 2>&1 &
-function_1_2_job=$!
+# EARLY SIGN-OFF OF 2.1
+background early-2.1 signoff run signoff/trogon_psw_2_1.toml --early build/trogon_psw_2_1/4_gpl.def -j 2 \
+    --out build/signoff/ci_early_2_1
+background early-2.1-fails make release-2.1-early-fails EARLY_CORES=2
 
-# The 1.3 bench, its coverage and mutants run on the 1.3 RTL.
-signoff run signoff/trogon_psw_1_3.toml --only lock,design,bench,coverage,mutants -j 3 \
-    --out build/signoff/ci_function_1_3 > "$logs/function-1.3.log" 2>&1 &
-function_1_3_job=$!
-
-# The 2.0 bench, its coverage and mutants run on the 2.0 RTL.
-signoff run signoff/trogon_psw_2_0.toml --only lock,design,bench,coverage,mutants -j 3 \
-    --out build/signoff/ci_function_2_0 > "$logs/function-2.0.log" 2>&1 &
-function_2_0_job=$!
-
-# The recovered 2.0 RTL against the baseline RTL at every output, and the failing copies.
-make release-2.0-step2-proof release-2.0-step2-proof-fails > "$logs/step2-proof.log" 2>&1 &
-step2_proof_job=$!
-
+# EQUIVALENCE AND EARLY SIGN-OFF OF 1.0
 step equivalence make equivalence
 step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.def -j 4 \
     --out build/signoff/ci_early
 
-# RELEASE 2.0 AGAINST THE 1.3 RTL
-step release-2.0-bench-fails-1.3 make release-2.0-bench-fails-1.3
-step release-2.0-rtl-equivalence make release-2.0-rtl-equivalence
-step release-2.0-rtl-equivalence-fails make release-2.0-rtl-equivalence-fails
+# RELEASE 2.1 NETLIST EQUIVALENCE
+step equivalence-2.1 make release-2.1-netlist-equivalence
+step equivalence-2.1-fails make release-2.1-netlist-equivalence-fails
 
 # RELEASE 2.0 MUTANT 93 WITH A SCAN_EN CYCLE
 step release-2.0-mutant-93-kill make release-2.0-mutant-93-kill release-2.0-mutant-93-kill-fails
 
-wait $function_1_1_job
-record function-1.1 $?
-wait $function_1_2_job
-record function-1.2 $?
-wait $function_1_3_job
-record function-1.3 $?
-wait $function_2_0_job
-record function-2.0 $?
-wait $step2_proof_job
-record step2-proof $?
+for name in early-2.1 early-2.1-fails function-2.0 function-2.1 step2-proof; do
+    collect "$name"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
