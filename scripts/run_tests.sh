@@ -106,6 +106,10 @@ step early signoff run signoff/trogon_psw.toml --early build/trogon_psw/4_gpl.de
 step equivalence-2.1 make release-2.1-netlist-equivalence
 step equivalence-2.1-fails make release-2.1-netlist-equivalence-fails
 
+# RELEASE 2.1 BENCH
+# The 2.1 bench against the 2.0 bench, and its short core reset run on the 2.1 reset and on the 2.0 one.
+step bench-2.1 make release-2.1-bench-compare release-2.1-bench-compare-fails release-2.1-short-reset
+
 # RELEASE 2.0 MUTANT 93 WITH A SCAN_EN CYCLE
 step release-2.0-mutant-93-kill make release-2.0-mutant-93-kill release-2.0-mutant-93-kill-fails
 
