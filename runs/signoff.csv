@@ -69,3 +69,17 @@ trogon_psw_2_0,setup_slack_ns,0.042064
 trogon_psw_2_0,synth_cells,44142
 trogon_psw_2_0,timed_endpoints,36083
 trogon_psw_2_0,wire_length_um,670715
+trogon_psw_2_1,bench_rebuild_cycles,4286
+trogon_psw_2_1,cell_area_um2,7986.41
+trogon_psw_2_1,core_area_um2,24523.6
+trogon_psw_2_1,die_area_um2,25373.9
+trogon_psw_2_1,excepted_endpoints,230
+trogon_psw_2_1,exceptions,20
+trogon_psw_2_1,hold_slack_ns,0.006113
+trogon_psw_2_1,max_delays_ns,10.9435
+trogon_psw_2_1,period_ns,0.9435
+trogon_psw_2_1,power_mw,54.9653
+trogon_psw_2_1,setup_slack_ns,0.039577
+trogon_psw_2_1,synth_cells,43449
+trogon_psw_2_1,timed_endpoints,36084
+trogon_psw_2_1,wire_length_um,649884
