@@ -93,8 +93,9 @@ $(eval $(call r20_stage,$(R20_RESULTS),$(addprefix $(R20_RESULTS)/6_final.,odb d
 $(R20_RESULTS)/6_final.gds: $(call stamp,$(R20_RESULTS)/6_final.def scripts/stream_gds.py flow/flow.mk)
 	$(PYTHON_EXE) scripts/stream_gds.py $(R20_RESULTS)/6_final.def $@ 2>&1 | tee $(R20_RESULTS)/logs/6_final_gds.log
 
+# The synthesized netlist of sign-off is built with the layout, since no stage reads it.
 .PHONY: release-2.0-layout
-release-2.0-layout: $(R20_RESULTS)/6_final.gds
+release-2.0-layout: $(R20_RESULTS)/6_final.gds $(R20_RESULTS)/1_synth.v
 
 endif
 

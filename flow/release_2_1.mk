@@ -26,7 +26,7 @@ SIGNOFF_2_1_ARGS ?=
 R21_PORT_TIMING := PORT_TIMING_NEW=$(R21_RESULTS) PORT_TIMING_OLD=$(R21_REFERENCE) PORT_TIMING_NEW_LABEL=2.1 \
   PORT_TIMING_OLD_LABEL=2.0 PORT_TIMING_OLD_VIEWS=$(R21_REFERENCE)/views
 
-signoff-2.1: release-2.0-views release-2.1-views release-1.1-source
+signoff-2.1: release-2.0-views release-2.1-layout release-2.1-views release-1.1-source
 	status=0; \
 	signoff run signoff/trogon_psw_2_1.toml -j 8 $(SIGNOFF_2_1_ARGS) || status=1; \
 	$(R21_MAKE) release-2.0-own release-2.0-spare-netlist release-2.0-spare-netlist-fails || status=1; \
