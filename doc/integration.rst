@@ -14,9 +14,46 @@ the same layout with the saturation event added by an ECO (r16); release
 empty-strobe flag and the REVISION register in the metal layers alone (r22).
 Release 2.0 respins the base layers with the function of 1.3 and clock gates
 that cut the power on the workload, closed in r30 and released from a clean
-checkout in r32 with the same layout. The sections after the release
-sections describe 1.0, and hold for the later releases except where their
-sections say otherwise.
+checkout in r32 with the same layout. Release 2.1, released from a clean
+checkout in r39, is a new layout of the 2.0 flow with the core reset
+repaired. The sections after the release sections describe 1.0, and hold for
+the later releases except where their sections say otherwise.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of every layer, made by the 2.0 flow from the
+2.0 RTL with the core reset repaired. It replaces 2.0, and its views are the
+ones handed off under the tag ``v2.1``. It was signed off on its own
+configuration (signoff/trogon_psw_2_1.toml, run r39).
+
+* Firmware. REVISION reads 0x0201. The handshake outputs stay low through
+  edge X + 5 of a core reset of any length (doc/interface.rst, "Core
+  reset"); in 2.0 a reset sampled low at only one or two ``clk`` edges let a
+  correction write in between and lost it. Every other register, field and
+  event behaves as in 2.0.
+* Resets. A core reset may have any length. ``ring_rst_n`` outside power-up
+  must stay low for at least two ``ring_clk`` cycles, as for every release.
+* Ports and pins. No port, pin, layer or position changes. The 2.1 abstract
+  is the 2.0 one pin for pin (``make signoff-2.1``, hand-off checks).
+* Timing models. The views of 2.1 replace those of 2.0, and the top must
+  time the block again with them. Against 2.0 at SS (``make port-timing``
+  with the 2.1 settings, r39), the mean clock arrival at the port registers
+  of ``clk`` is 16 to 31 ps earlier by interface and that of ``ring_clk``
+  24 ps earlier (94.9 ps, where 2.0 had 118.5 ps). ``inv_ready`` leaves
+  27 ps earlier and ``out_data`` up to 17 ps later (613 ps at the latest).
+  With the earlier clock, ``inv_valid`` needs 10 ps less setup, while
+  ``corr_*``, ``cmd_strobe`` and ``out_ready`` need 38 to 70 ps more
+  (``cmd_strobe`` 6 ps, ``corr_valid`` 46 ps, ``out_ready`` 128 ps), and
+  every input needs less hold. Every budget of the interface table below
+  holds, as the sign-off's port checks show.
+* Power and drop. 54.97 mW on the workload at TT (2.0: 55.24 mW). 3.77 mV on
+  VDD and 3.25 mV on VSS (0.54%).
+* Scan chains and spares. Eight chains of 8,665 flip-flops, in a new order
+  that ``trogon_psw_chains.txt`` of the 2.1 views gives. The 48 islands keep
+  their points, and three spare flip-flops sit on other clocks than in 2.0
+  (flow/spare_islands_2_1.txt); ``trogon_psw_spares.txt`` lists every spare
+  with its clock and leaf.
 
 Release 1.1
 -----------

@@ -60,6 +60,14 @@ r35    73eb6c6   mutant 93 of 2.0
                  of scan_en
 r36    89ca8ff   1.2, 1.3 OPEN (tool),  +35.6 (1.3)      0          +9.0                  0      52,665
                  signed off alone
+r37    ◊         2.1 layouts, spare     +39.6 (2.1)      0          +6.1                  0      53,414
+                 clocks, SIGNOFF PASS
+r38    9ba6b8c   CI on 2.1, 24 passed,
+                 12 min 21 s
+r39    053a730   2.1 SIGNOFF PASS,      +39.6 (2.1)      0          +6.1                  0      53,414
+                 clean checkout
+r40    053a730   2.1 release bars on
+                 r39's build, PASS
 =====  ========  =====================  ===============  =========  ========  ==========  =====  ========  ===========
 
 † Flow of c0ac616 on an earlier, uncommitted state of the RTL.
@@ -68,6 +76,8 @@ record.
 § Working tree of the ECO from 85f1556 to 0733fa1; its last layout is the one that r16 rebuilt.
 ¶ Working trees of the spare ECO from 5b45866 to 6e30282; its last layout is the one that r20 rebuilt.
 ‖ Working tree on a3b744f; the scripts that it ran were committed unchanged in 85723b5.
+◊ Working trees of 3ccd4f8, d2082f9 and 4e71316 with the 2.1 bench merged; its last layout is the one that r39
+rebuilt.
 
 Records: r01_first_placement.rst, r02_lane_count.rst, r03_mutant_read.rst,
 r04_placement_five_lanes.rst, r05_mutant_survivors.rst, r06_core_reset_copy.rst, r07_back_end.rst,
@@ -78,13 +88,15 @@ r21_fix_release_1_3.rst, r22_release_1_3_signoff.rst, r23_power_1_3.rst,
 r24_release_2_0_baseline.rst, r25_recovery_steps.rst (r25 to r29),
 r30_release_2_0_closure.rst, r31_release_bars_rehearsal.rst,
 r32_release_2_0_signoff.rst, r33_release_2_0_bars.rst, r34_mutant_93.rst,
-r35_mutant_93_scan.rst, r36_tool_items_again.rst.
+r35_mutant_93_scan.rst, r36_tool_items_again.rst, r37_release_2_1_layout.rst,
+r38_ci_release_2_1.rst, r39_release_2_1_signoff.rst, r40_release_2_1_bars.rst.
 
 runs/signoff.csv is written by ``signoff run signoff/trogon_psw.toml --record``
 for 1.0 (rows ``trogon_psw``) and by the same runs of
 ``signoff/trogon_psw_1_1.toml`` for 1.1 (rows ``trogon_psw_1_1``) and
 ``signoff/trogon_psw_1_2.toml`` for 1.2 (rows ``trogon_psw_1_2``) and
 ``signoff/trogon_psw_1_3.toml`` for 1.3 (rows ``trogon_psw_1_3``, r22) and
-``signoff/trogon_psw_2_0.toml`` for 2.0 (rows ``trogon_psw_2_0``, r30, written again with the same values by r32; r24 wrote the baseline's), and holds
+``signoff/trogon_psw_2_0.toml`` for 2.0 (rows ``trogon_psw_2_0``, r30, written again with the same values by r32; r24 wrote the baseline's) and
+``signoff/trogon_psw_2_1.toml`` for 2.1 (rows ``trogon_psw_2_1``, r37, written again with the same values by r39), and holds
 the figures that later whole runs are held to. runs/excerpts/ keeps
 the closing lines of the sign-off reports.
